@@ -5,8 +5,10 @@
 set build $::env(BUILD_DIR)
 read_db $build/route/mcb_global_route.odb
 source $::env(FLOW_DIR)/corners.tcl
-# Detailed routing runs alone on the machine, on twelve of its fifteen cores.
-set_thread_count 12
+# Detailed routing runs on eight of the machine's fifteen cores, so that
+# another flow run fits beside it. The count is pinned: the router's result
+# repeats only at a fixed count.
+set_thread_count 8
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/../constraints/func.sdc
