@@ -12,8 +12,9 @@ faults shown by a failing case. Rows R1 to R8 are those findings. Rows S1 to
 S6 came from a second reading of the plan once the first fixes were in, and
 their fixes are part of the design. Rows D1 and D2 came from the RTL and the
 cycle model, change the plan, and were reviewed in the same way. Rows D3 and
-D4 came from trial synthesis and placement, and D5 from the first global
-route; these three have not yet had that review.
+D4 came from trial synthesis and placement, D5 from the first global
+route, and D6 from timing after the clock tree; these four have not yet had
+that review.
 The tests named in the last column are
 bench runs (``+test=NAME``), the cycle model, the list and descriptor pipeline
 models, and the placed timing and floorplan check run in CI.
@@ -130,6 +131,15 @@ D5    Global routing of the placed design overflowed    serious   All eight macr
       data wires and the write bus crossed the macros             and the write bus take the band and enter each
       on M6, the only horizontal layer over them.                 channel from above, and read data leaves it
                                                                   below. Cost: the south band is 16 um lower.
+D6    After the clock tree, the credit path into        serious   The flag compares the registered occupancy,       ``lossless``,
+      ``at_limit`` missed setup by 114 ps (run 18):               with the late charge counted in, and leaves out   ``workload``,
+      four wire buffers carry each credit register                the credits of its edge, so the credit            cycle model,
+      across the accounting, and the adder, the                   registers drive the adders alone. One             placed timing
+      limit compare and the flag logic follow in                  subtractor per counter, against the limit less
+      series.                                                     two, gives the three compares that the pending
+                                                                  charge and a charge made now select from. Cost:
+                                                                  the flag errs high for one cycle after a credit
+                                                                  (never low), and 1,542 more cells at synthesis.
 ====  ================================================  ========  ================================================  ========================
 
 Under uniform multicast the cost of D1 and D3 falls within the margin. Eight

@@ -67,7 +67,8 @@ admission the bus takes one cell per cycle.
 
 ``wr_ready`` falls when the write port holds two cells that admission has
 not taken. Admission waits while the owner and class of the oldest cell are
-at ``LIMIT``, while its list has no reserved pair for a half-1 cell, while
+at ``LIMIT`` (a credit frees the limit one cycle after it reaches the
+occupancy counter), while its list has no reserved pair for a half-1 cell, while
 its bank write registers are full, or while the visibility FIFO is full. A
 cell that has been transferred is never discarded. The header fields are
 given below.
@@ -276,7 +277,8 @@ A register write and a counter update  The write wins, and the update of that cy
 on one counter
 A register read and a counter update   The read returns the value before the update.
 on one counter
-A charge and a credit on one owner     Both apply. The limit flag follows the result.
+A charge and a credit on one owner     Both apply. The limit flag counts the charge at once and the credit
+                                       one cycle later.
 and class
 A charge and a release on one class    Both apply to the held count.
 A pause change and a grant in one      A copy is sent only if the level is low in the resolve cycle and

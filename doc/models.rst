@@ -47,7 +47,8 @@ in-order release. Priority 7 is served first. A copy reaches its read bus
 register one cycle after the resolve. A charge reaches the counters one
 cycle after admission and a credit three cycles after the resolve, and
 the limit flag of a charged counter counts that charge from the edge that
-takes the cell. A release reaches the held count and the free-pair map two cycles
+takes the cell. The limit flag sees a credit one cycle after its counter
+does. A release reaches the held count and the free-pair map two cycles
 after the resolve. The figures in this section come from the five-stage
 read pipeline of the Moccasin-MCB Specification, section 4 (commit
 2327daf).

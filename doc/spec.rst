@@ -390,8 +390,13 @@ Held             charge at admission               release of the cell
 
 A charge and a credit on one counter in one cycle both apply, through one
 adder per counter. The registered flag ``at_limit``
-is set when the occupancy, with a charge made at the same edge counted in,
-is at or above ``LIMIT`` of its class. Admission reads it as described in
+is set when the registered occupancy, with the late charge that the counter
+takes at the same edge and a charge made at that edge counted in, is at or
+above ``LIMIT`` of its class. The credits of that edge are left out of the
+flag, which therefore errs high for one cycle after a credit and never low.
+The credit registers then drive the counters' adders alone: with the credits
+in the compare, that path missed setup by 114 ps after the clock tree
+(runs/r07, run 18). Admission reads it as described in
 section 3.1, so that the charge of one cell is seen by the admission of the
 next cell in the next cycle for any owner and class, even though the counter
 takes the charge one cycle late.

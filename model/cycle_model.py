@@ -157,6 +157,10 @@ class CycleModel:
         self.beat_pointer = 0
         self.ingress_xoff = [[False] * classes for _ in range(NUM_OWNERS)]
         self.pending_charge = None
+        # credits that reached the counters in the last step; the limit flag
+        # leaves them out for one more cycle
+        self.flag_credits = []
+        self.new_credits = []
         self.late_events = deque()
 
         # statistics
@@ -292,7 +296,7 @@ class CycleModel:
                 if cfg.admission == "leaving" and self.bank_writes(bank):
                     fill -= 1
                 room = fill < cfg.write_depth
-            occupancy = self.occupancy[owner][klass]
+            occupancy = self.occupancy[owner][klass] + self.flag_credits.count((owner, klass))
             if self.pending_charge == (owner, klass):
                 occupancy += 1
             reason = None
@@ -485,6 +489,8 @@ class CycleModel:
                 if not pause[r][p]:
                     self.blocked[r][p] = False
 
+        self.flag_credits = self.new_credits
+        self.new_credits = []
         self.cycle += 1
 
     def writes_back(self, bank):
@@ -517,6 +523,7 @@ class CycleModel:
 
     def credit(self, owner, klass):
         self.occupancy[owner][klass] -= 1
+        self.new_credits.append((owner, klass))
         self.update_xoff(owner, klass)
 
     def held_changed(self, klass):

@@ -64,8 +64,9 @@ module mcb_accounting
   logic [NUM_CLASSES-1:0] head_class_onehot;
   logic [NUM_CLASSES-1:0] owner_at_limit;
 
-  logic [COUNT_BITS-1:0]  limit          [NUM_CLASSES];
-  logic [COUNT_BITS-1:0]  limit_less_one [NUM_CLASSES];
+  logic [COUNT_BITS-1:0]  limit_less_two [NUM_CLASSES];
+  logic [NUM_CLASSES-1:0] limit_is_zero;
+  logic [NUM_CLASSES-1:0] limit_is_one;
   logic [NUM_CLASSES-1:0] held_full;
 
   // ---------------------------------------------------------------------------
@@ -127,12 +128,20 @@ module mcb_accounting
   // ---------------------------------------------------------------------------
   // Class limits
   // ---------------------------------------------------------------------------
-  // The limit and the limit less one are registered together, which keeps the
-  // borrow chain off the flag compares. A new limit acts one cycle later.
+  // Each counter compares its occupancy with the limit less two, through one
+  // subtractor, and reads the limit, the limit less one and the limit less
+  // two from the difference. The limit less two is registered, which keeps
+  // the borrow chain off the counters, and stops at 0; a limit of 0 or 1 is
+  // registered as a flag. A new limit acts one cycle later.
   always_ff @(posedge clk) begin
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-      limit[class_index]          <= occupancy_limit[class_index];
-      limit_less_one[class_index] <= occupancy_limit[class_index] - 1'b1;
+      limit_is_zero[class_index] <= occupancy_limit[class_index] == '0;
+      limit_is_one[class_index]  <= occupancy_limit[class_index] == COUNT_BITS'(1);
+      if (occupancy_limit[class_index] <= COUNT_BITS'(1)) begin
+        limit_less_two[class_index] <= '0;
+      end else begin
+        limit_less_two[class_index] <= occupancy_limit[class_index] - COUNT_BITS'(2);
+      end
     end
   end
 
@@ -159,6 +168,15 @@ module mcb_accounting
       logic [3:0]            step;
       logic [COUNT_BITS-1:0] updated;
       logic                  charged_now;
+      logic [COUNT_BITS:0]   margin;
+      logic                  margin_at_least_0;
+      logic                  margin_at_least_1;
+      logic                  margin_at_least_2;
+      logic                  at_or_above_limit;
+      logic                  at_or_above_limit_less_one;
+      logic                  at_or_above_limit_less_two;
+      logic                  reaches_limit;
+      logic                  reaches_limit_less_one;
       logic                  above_xoff;
       logic                  above_xon;
 
@@ -172,17 +190,36 @@ module mcb_accounting
       assign updated      = occupancy[owner][class_index] + {{(COUNT_BITS-4){step[3]}}, step};
       assign charged_now  = charge & head_owner_onehot[owner] & head_class_onehot[class_index];
 
+      // The limit flag compares the registered occupancy with the pending
+      // charge counted in and the credits of this edge left out, so that the
+      // credit registers drive only the adder. The pending charge selects
+      // between the compares with the limit and with the limit less one, and
+      // a charge made now between those with the limit less one and less two.
+      // The flag thereby errs high for one cycle after a credit, never low.
+      // The margin is the occupancy less the limit less two, with a borrow
+      // bit. A limit of 1 has 0 as its limit less two, so that the margin is
+      // the occupancy and the limit is met from a margin of 1.
+      assign margin                     = {1'b0, occupancy[owner][class_index]} - {1'b0, limit_less_two[class_index]};
+      assign margin_at_least_0          = ~margin[COUNT_BITS];
+      assign margin_at_least_1          = margin_at_least_0 & (|margin[COUNT_BITS-1:0]);
+      assign margin_at_least_2          = margin_at_least_0 & (|margin[COUNT_BITS-1:1]);
+      assign at_or_above_limit          = limit_is_zero[class_index]
+                                        | (limit_is_one[class_index] ? margin_at_least_1 : margin_at_least_2);
+      assign at_or_above_limit_less_one = limit_is_zero[class_index] | limit_is_one[class_index] | margin_at_least_1;
+      assign at_or_above_limit_less_two = margin_at_least_0;
+      assign reaches_limit              = pending_hit ? at_or_above_limit_less_one : at_or_above_limit;
+      assign reaches_limit_less_one     = pending_hit ? at_or_above_limit_less_two : at_or_above_limit_less_one;
+
       // The counter takes a charge one edge late, so the limit flag of the
       // counter charged now is set one cell early, and the next cell sees that
-      // charge. A zero limit holds the flag through the first compare alone.
+      // charge.
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           occupancy[owner][class_index] <= '0;
           at_limit[owner][class_index]  <= 1'b0;
         end else begin
           occupancy[owner][class_index] <= updated;
-          at_limit[owner][class_index]  <= (updated >= limit[class_index])
-                                         | (charged_now & (updated >= limit_less_one[class_index]));
+          at_limit[owner][class_index]  <= reaches_limit | (charged_now & reaches_limit_less_one);
         end
       end
 
