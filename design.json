@@ -76,7 +76,8 @@
       "+test=conflicts",
       "+test=lossless",
       "+test=registers",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=limits"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2693,6 +2693,79 @@ module mcb_tb;
   endtask
 
   // ===========================================================================
+  // Test: limits
+  // ===========================================================================
+  // The counter stands at its limit less one with no charge pending when four
+  // cells come back to back: owner ^ 1, the owner twice, then owner ^ 8. The
+  // charge of the first cell of the owner must stop the second in the next
+  // cycle, and the charge of owner ^ 1 just ahead must not stop the first.
+  task automatic limit_of_counter(input int owner, input int cls, input int limit);
+    string      what;
+    bit         sent;
+    int         waited;
+    int         priority_level;
+    logic [7:0] bitmap;
+
+    what = $sformatf("limits: owner %0d class %0d", owner, cls);
+    priority_level = cls;
+    bitmap = 8'(1 << (owner % NUM_OUTPUTS));
+
+    // limit less one, each charge settled
+    for (int i = 1; i < limit; i++) begin
+      send_and_wait(make_header(bitmap, priority_level, owner), what);
+    end
+    wait_cycles(4);
+
+    // burst at the limit less one
+    send_cell(make_header(bitmap, priority_level, owner ^ 1));
+    send_cell(make_header(bitmap, priority_level, owner));
+    send_cell(make_header(bitmap, priority_level, owner));
+    send_cell(make_header(bitmap, priority_level, owner ^ 8));
+    wait_sent(20, sent);
+    wait_cycles(8);
+    if (!sent) begin
+      fail($sformatf("%s: a cell below the limit waits in admission", what));
+    end else if (ready_low_run < 6) begin
+      fail($sformatf("%s: wr_ready high after a cell over the limit and the cell behind it", what));
+    end
+    reg_expect(addr_occ(owner, cls), 32'(limit), {what, ": OCC after the burst"});
+    if (ready_low_run < 60) begin
+      fail($sformatf("%s: the cell over the limit left admission with no credit", what));
+    end
+
+    // credits let the waiting cell through
+    set_pause('0, 0.3);
+    waited = 0;
+    while ((offers_pending() || outstanding > 0) && waited < 300) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (outstanding > 0) begin
+      fail($sformatf("%s: %0d copies missing 300 cycles after the release", what, outstanding));
+    end
+    wait_cycles(4);
+    set_pause(priority_levels(priority_level, 8'hFF), 0.3);
+    reg_expect(addr_occ(owner, cls), 32'd0, {what, ": OCC after the drain"});
+  endtask
+
+  task automatic test_limits();
+    int limit;
+    for (int c = 0; c < num_classes; c++) begin
+      limit = 3 - c % 2;
+      reg_write(addr_limit(c), 32'(limit));
+      set_pause(priority_levels(c, 8'hFF), 0.3);
+      wait_cycles(10);
+      for (int o = 0; o < NUM_OWNERS; o++) begin
+        limit_of_counter(o, c, limit);
+      end
+      set_pause('0, 0.6);
+      restore_thresholds(c);
+    end
+    $display("note: limits, %0d counters taken to their limit", NUM_OWNERS * num_classes);
+    check_quiet(1'b1, '0, "limits");
+  endtask
+
+  // ===========================================================================
   // Test: registers
   // ===========================================================================
   // A counter written while it counts must end between the events after the
@@ -3012,6 +3085,7 @@ module mcb_tb;
       "reset_reg":  test_reset_reg();
       "conflicts":  test_conflicts();
       "lossless":   test_lossless();
+      "limits":     test_limits();
       "registers":  test_registers();
       "test_mode":  test_test_mode();
       default:      fail($sformatf("unknown test %s", test_name));
