@@ -43,7 +43,9 @@ if {[llength $macro_clock_pins] != 12} {
 # The wrapper's ICGx1 drives a whole gated subtree. At that size its stage
 # took 113 ps at the slow corner, and the tree builder then delayed every
 # other branch to match, so each gate is upsized before the tree is built.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# Gates and tree buffers are SLVT: with LVT the latest register outside the
+# groups was clocked at 412.9 ps against 350 (run 18).
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         $inst swapMaster $gate_master
@@ -59,8 +61,8 @@ detailed_placement -max_displacement {40 60}
 # and BUFx16f took the mean register arrival of one trial from 422.7 to
 # 381.8 ps at placement estimates.
 clock_tree_synthesis \
-    -root_buf BUFx24_ASAP7_75t_L \
-    -buf_list {BUFx16f_ASAP7_75t_L} \
+    -root_buf BUFx24_ASAP7_75t_SL \
+    -buf_list {BUFx16f_ASAP7_75t_SL} \
     -sink_clustering_enable \
     -sink_clustering_size 30 \
     -sink_clustering_max_diameter 80 \

@@ -171,7 +171,7 @@ foreach entry $macro_clock_pins {
         set tap [[[$leaf getInst] findITerm A] getNet]
     }
 
-    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
     set driver [odb::dbInst_create $block $master macro_clkbuf_$index]
     set net [odb::dbNet_create $block macro_clk_$index]
     $net setSigType CLOCK
@@ -202,7 +202,7 @@ estimate_parasitics -placement
 # those members alone, and delay stages ahead of it until the members arrive
 # at their offset from the nominal arrival. The stage count of every branch
 # is found from the delay of one stage, then corrected once.
-set drive_cell BUFx4_ASAP7_75t_L
+set drive_cell BUFx4_ASAP7_75t_SL
 set stage_cell BUFx2_ASAP7_75t_R
 
 proc branch_loads {pins} {

@@ -28,9 +28,15 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+# The overflow of run 18 was horizontal (M6 1,388, M4 751, M2 353): the
+# read data of each cell-store pair runs from its pin channel to the
+# bit-interleaved read pins along the south band, and over the inner banks
+# on M6, the only horizontal layer above them (runs/r07). The layers above M4
+# carry no cell pins, so they keep their full capacity, and M4 keeps 95 %.
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M4-M7 0.10
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5-M7 0.0
 
 global_route -congestion_report_file $build/route/congestion.rpt \
     -congestion_iterations 15 -allow_congestion -verbose
