@@ -116,7 +116,7 @@ D3    At the trial placement at L = 2 the read side     serious   Every read sta
                                                                   so one priority is held to 250 cells per 1,000
                                                                   cycles, the first copy takes 9 cycles and the
                                                                   pause stop at most 6.
-D4    Every occupancy counter carried two adders in     serious   One adder per counter takes the charge less the   ``lossless``,
+D4    Every occupancy counter carried two adders in     serious   One adder per counter takes the charge less the   ``limits``, ``lossless``,
       series and two limit flags, ``at_limit`` and                credits. At the edge that takes a cell, the       ``workload``,
       ``at_limit_near``, and admission compared the               limit flag of its counter is set from ``LIMIT``   placed timing
       head cell with the charge in flight. The credit             less one, so it counts that charge at once. The
@@ -131,10 +131,10 @@ D5    Global routing of the placed design overflowed    serious   All eight macr
       data wires and the write bus crossed the macros             and the write bus take the band and enter each
       on M6, the only horizontal layer over them.                 channel from above, and read data leaves it
                                                                   below. Cost: the south band is 16 um lower.
-D6    After the clock tree, the credit path into        serious   The flag compares the registered occupancy,       ``lossless``,
-      ``at_limit`` missed setup by 114 ps (run 18):               with the late charge counted in, and leaves out   ``workload``,
-      four wire buffers carry each credit register                the credits of its edge, so the credit            cycle model,
-      across the accounting, and the adder, the                   registers drive the adders alone. One             placed timing
+D6    After the clock tree, the credit path into        serious   The flag compares the registered occupancy,       ``limits``,
+      ``at_limit`` missed setup by 114 ps (run 18):               with the late charge counted in, and leaves out   ``lossless``,
+      four wire buffers carry each credit register                the credits of its edge, so the credit            ``workload``, cycle
+      across the accounting, and the adder, the                   registers drive the adders alone. One             model, placed timing
       limit compare and the flag logic follow in                  subtractor per counter, against the limit less
       series.                                                     two, gives the three compares that the pending
                                                                   charge and a charge made now select from. Cost:
