@@ -16,7 +16,7 @@ RTL_FILES := $(shell $(PYTHON) -c \
 
 STAMP := flow/stamp.sh
 
-.PHONY: model synth floorplan pdn scan global place cts cts_groups scan_order cts_repair cts_hold route droute gds picture picture-routed ci ci-function ci-flow FORCE
+.PHONY: model synth floorplan pdn scan global place cts cts_groups scan_order cts_repair cts_hold route droute eco gds views picture picture-routed ci ci-function ci-flow FORCE
 
 # ------------------------------------------------------------------------------
 # Models
@@ -35,8 +35,10 @@ ORFS_OUT  := $(ORFS_WORK)/results/asap7/mcb/base
 
 synth: $(BUILD)/synth/mcb_synth.v
 
+# Synthesis reads only the file list of design.json, so a change to its
+# bench settings leaves the netlist alone.
 $(BUILD)/synth/inputs.sha: FORCE
-	@$(STAMP) $@ "$(DONT_USE)" design.json $(RTL_FILES) flow/config.mk
+	@$(STAMP) $@ "$(DONT_USE) $(RTL_FILES)" $(RTL_FILES) flow/config.mk
 
 $(BUILD)/synth/mcb_synth.v: $(BUILD)/synth/inputs.sha
 	rm -rf $(ORFS_WORK)
@@ -64,7 +66,8 @@ scan_order: $(BUILD)/cts/mcb_cts_scan.odb
 cts_repair: $(BUILD)/cts/mcb_cts_setup.odb
 cts_hold:  $(BUILD)/cts/mcb_cts_repaired.odb
 route:     $(BUILD)/route/mcb_global_route.odb
-droute:    $(BUILD)/final/mcb_final.odb
+droute:    $(BUILD)/droute/mcb_routed.odb
+eco:       $(BUILD)/final/mcb_final.odb
 gds:       $(BUILD)/final/mcb_final.gds
 
 $(BUILD)/floorplan/inputs.sha: FORCE | $(BUILD)/synth/mcb_synth.v
@@ -114,6 +117,10 @@ $(BUILD)/droute/inputs.sha: FORCE | $(BUILD)/route/mcb_global_route.odb
 	@$(STAMP) $@ "" $(BUILD)/route/mcb_global_route.odb flow/corners.tcl \
 	    flow/droute.tcl constraints/func.sdc
 
+$(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/droute/mcb_routed.odb
+	@$(STAMP) $@ "" $(BUILD)/droute/mcb_routed.odb flow/corners.tcl \
+	    flow/eco.tcl constraints/func.sdc
+
 # A stage prints the tail of its log when it fails.
 run_stage = $(OPENROAD) -log $(BUILD)/$(1)/$(1).log flow/$(2).tcl > $(BUILD)/$(1)/$(1).out 2>&1 \
     || { tail -20 $(BUILD)/$(1)/$(1).out; exit 1; }
@@ -151,8 +158,11 @@ $(BUILD)/cts/mcb_cts_repaired.odb: $(BUILD)/cts_hold/inputs.sha
 $(BUILD)/route/mcb_global_route.odb: $(BUILD)/route/inputs.sha
 	$(call run_stage,route,route)
 
-$(BUILD)/final/mcb_final.odb: $(BUILD)/droute/inputs.sha
+$(BUILD)/droute/mcb_routed.odb: $(BUILD)/droute/inputs.sha
 	$(call run_stage,droute,droute)
+
+$(BUILD)/final/mcb_final.odb: $(BUILD)/eco/inputs.sha
+	$(call run_stage,eco,eco)
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -178,6 +188,23 @@ $(BUILD)/final/mcb_final.gds: $(BUILD)/final/mcb_final.odb
 	    -rd out_file=mcb_final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 \
 	    || { tail -20 gds.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Liberty and SPEF for each corner, each from a session of its own, and the
+# abstract, netlist and constraints. The GDS is build/mcb/final/mcb_final.gds.
+VIEWS := $(BUILD)/views/handoff
+
+views: $(VIEWS)/mcb_slow.lib $(VIEWS)/mcb_fast.lib
+
+$(VIEWS)/inputs.sha: FORCE | $(BUILD)/final/mcb_final.odb
+	@$(STAMP) $@ "" $(BUILD)/final/mcb_final.odb flow/views.tcl \
+	    constraints/func.sdc constraints/shift.sdc
+
+$(VIEWS)/mcb_%.lib: $(VIEWS)/inputs.sha
+	CORNER=$* $(OPENROAD) -log $(VIEWS)/views_$*.log flow/views.tcl > $(VIEWS)/views_$*.out 2>&1 \
+	    || { tail -20 $(VIEWS)/views_$*.out; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Layout picture
@@ -239,6 +266,7 @@ clock_report: $(BUILD)/final/mcb_final.odb
 signoff: gds
 	signoff run signoff/mcb.toml -j 8 --out build/signoff/mcb; status=$$?; \
 	$(MAKE) --no-print-directory checks clock_report || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

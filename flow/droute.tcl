@@ -1,5 +1,5 @@
 # ==============================================================================
-# droute.tcl : fill cells, detailed route and the final database
+# droute.tcl : fill cells and detailed route
 # ==============================================================================
 
 set build $::env(BUILD_DIR)
@@ -45,8 +45,7 @@ detailed_route \
     -verbose 1
 
 # ------------------------------------------------------------------------------
-# Final database and DEF
+# Routed database
 # ------------------------------------------------------------------------------
-file mkdir $build/final
-write_db  $build/final/mcb_final.odb
-write_def $build/final/mcb_final.def
+# The timing ECO (eco.tcl) reads it and writes the final database.
+write_db $build/droute/mcb_routed.odb

@@ -1,0 +1,167 @@
+# ==============================================================================
+# eco.tcl : timing ECO on the routed database
+# ==============================================================================
+# The routed database is extracted with the platform's OpenRCX rules, setup
+# and then hold are repaired at both corners, the changed cells are legalized
+# while every other cell stays locked, and only the nets whose pins changed or
+# moved are routed again. The result is the final database.
+
+set build $::env(BUILD_DIR)
+read_db $build/droute/mcb_routed.odb
+source $::env(FLOW_DIR)/corners.tcl
+# Eight threads, pinned, as in detailed routing.
+set_thread_count 8
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_DIR)/../constraints/func.sdc
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+file mkdir $build/eco
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+# One extraction serves both corners. Each corner reads the SPEF on its own,
+# since a single read annotates the first corner alone.
+define_process_corner -ext_model_index 0 X
+
+proc extract_and_report {tag} {
+    global build rules
+    extract_parasitics -ext_model_file $rules
+    write_spef $build/eco/mcb_$tag.spef
+    read_spef -corner slow $build/eco/mcb_$tag.spef
+    read_spef -corner fast $build/eco/mcb_$tag.spef
+    puts "eco: timing $tag"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
+
+extract_and_report before
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Cells are recorded before the repair, so that the nets of new, resized and
+# moved cells can be found after it.
+proc cell_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" && [$master getType] ne "BLOCK"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        dict set places [$inst getName] [list $x $y [$master getName]]
+    }
+    return $places
+}
+
+# A net's pins, to find the nets that a repair joined, split or reconnected.
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+remove_fillers
+set before [cell_places]
+set pins_before [net_pins]
+
+global_route -start_incremental
+
+# Setup first, then hold with a margin for the fast corner. The branch
+# buffers of the scheduled groups lie on clock nets, which the repair leaves
+# alone.
+repair_timing -setup -max_iterations 2000 -max_utilization 70
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 70
+
+# Cells that the repair left as they were are locked around the legalizer,
+# so that only new and resized cells move.
+set repaired [cell_places]
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict exists $repaired $name] &&
+        [dict get $before $name] eq [dict get $repaired $name] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement {20 20}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Nets to route again
+# ------------------------------------------------------------------------------
+# A net whose pins changed or moved loses its wires. New nets have none.
+set after [cell_places]
+set dirty [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $after $name]} {
+        continue
+    }
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set dirty [$net getName] $net
+        }
+    }
+}
+dict for {name names} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} {
+        dict set dirty $name [$block findNet $name]
+    }
+}
+set destroyed 0
+dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: $changed_cells cells new, resized or moved; wires of $destroyed nets removed"
+
+global_route -end_incremental
+
+filler_placement {DECAP* FILLER*}
+global_connect
+
+# ------------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ------------------------------------------------------------------------------
+detailed_route \
+    -droute_end_iter 20 \
+    -output_drc $build/eco/route_drc.rpt \
+    -verbose 1
+
+extract_and_report after
+report_checks -path_delay max -group_path_count 20 -format end > $build/eco/setup_endpoints.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $build/eco/hold_endpoints.rpt
+report_design_area
+
+file mkdir $build/final
+write_db  $build/final/mcb_final.odb
+write_def $build/final/mcb_final.def
