@@ -5,10 +5,9 @@
 set build $::env(BUILD_DIR)
 read_db $build/route/mcb_global_route.odb
 source $::env(FLOW_DIR)/corners.tcl
-# Detailed routing runs on eight of the machine's fifteen cores, so that
-# another flow run fits beside it. The count is pinned: the router's result
-# repeats only at a fixed count.
-set_thread_count 8
+# Detailed routing runs on twelve of the machine's fifteen cores. The count
+# is pinned: the router's result repeats only at a fixed count.
+set_thread_count 12
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/../constraints/func.sdc
@@ -35,13 +34,17 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
-# The router stops after 20 of its repair iterations. The violations that
-# remain then are reported by sign-off's routing check.
+# The router stops after its first repair iteration. With the global-route
+# overflow of run 18 (2,519), the first pass left 100,431 violations after
+# 72 minutes on eight threads, and the next pass ran as slowly, so twenty
+# passes could not end in a working day. The violations that remain are
+# reported by sign-off's routing check, and a report is written after each
+# pass.
 detailed_route \
-    -droute_end_iter 20 \
+    -droute_end_iter 2 \
     -output_drc $build/droute/route_drc.rpt \
     -output_maze $build/droute/maze.log \
-    -drc_report_iter_step 5 \
+    -drc_report_iter_step 1 \
     -verbose 1
 
 # ------------------------------------------------------------------------------
