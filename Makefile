@@ -117,8 +117,12 @@ $(BUILD)/droute/inputs.sha: FORCE | $(BUILD)/route/mcb_global_route.odb
 	@$(STAMP) $@ "" $(BUILD)/route/mcb_global_route.odb flow/corners.tcl \
 	    flow/droute.tcl constraints/func.sdc
 
+# ECO = 0 takes the routed database as the final one, without repair.
+ECO ?= 1
+export ECO
+
 $(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/droute/mcb_routed.odb
-	@$(STAMP) $@ "" $(BUILD)/droute/mcb_routed.odb flow/corners.tcl \
+	@$(STAMP) $@ "ECO=$(ECO)" $(BUILD)/droute/mcb_routed.odb flow/corners.tcl \
 	    flow/eco.tcl constraints/func.sdc
 
 # A stage prints the tail of its log when it fails.

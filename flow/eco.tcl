@@ -41,6 +41,22 @@ proc extract_and_report {tag} {
 
 extract_and_report before
 
+# With ECO = 0 the routed database becomes the final one unchanged. That
+# serves while detailed routing still leaves violations, since the ECO's
+# router would take them all up again.
+if {$::env(ECO) == 0} {
+    puts "eco: ECO = 0, no repair"
+    report_checks -path_delay max -group_path_count 20 -format end > $build/eco/setup_endpoints.rpt
+    report_checks -path_delay min -group_path_count 20 -format end > $build/eco/hold_endpoints.rpt
+    report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} \
+        > $build/eco/setup_paths.rpt
+    file mkdir $build/final
+    write_db  $build/final/mcb_final.odb
+    write_def $build/final/mcb_final.def
+    exit
+}
+
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
