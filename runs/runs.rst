@@ -33,6 +33,12 @@ decided something are in this folder.
    17    593922f    global route        -422.7      -122.7     -66.1   2,491      -      24,579        r07
    18    593922f    clock tree, repair  -114.1      -3.8       -54.7   -          -      24,551        r07
    18    593922f    global route        -404.2      -190.8     -51.7   2,519      -      24,551        r07
+   19    593922f    detailed route,     -           -          -       2,519      -      24,551        r08
+                    stopped
+   20    d637cfd    synthesis           -           -          -       -          -      21,441        r08
+   20    d637cfd    placement           -109.7      -12.7      -79.4   -          -      23,724        r08
+   20    d637cfd    clock tree, repair  -110.1      -4.2       +12.8   -          -      24,577        r08
+   20    d637cfd    global route        -201.9      -40.7      -34.8   249        -      24,577        r08
    ====  =========  ==================  ==========  =========  ======  =========  =====  ============  =========
 
 The cell area of a synthesis run is the standard cells alone. The area at
@@ -56,4 +62,7 @@ router's congestion report and whose slack is the placement's: run 13 of run
 global placement. Run 17 is the flow of commit d39306f and later, with the
 24 um band, to global route; its scan-order stage broke a functional
 connection, and its detailed route was stopped. Run 18 redid the stages from
-the group branches on, with the flow of commit 3063d31, from run 17's tree.
+the group branches on, with the flow of commit 3063d31, from run 17's tree. Run 19 is the
+detailed route of run 18's global route, stopped twice in its first passes
+(r08). Run 20 is the flow from synthesis with the RTL of d637cfd and the
+flow of 725d8df and later.
