@@ -125,9 +125,10 @@ $(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/droute/mcb_routed.odb
 	@$(STAMP) $@ "ECO=$(ECO)" $(BUILD)/droute/mcb_routed.odb flow/corners.tcl \
 	    flow/eco.tcl constraints/func.sdc
 
-# A stage prints the tail of its log when it fails.
-run_stage = $(OPENROAD) -log $(BUILD)/$(1)/$(1).log flow/$(2).tcl > $(BUILD)/$(1)/$(1).out 2>&1 \
-    || { tail -20 $(BUILD)/$(1)/$(1).out; exit 1; }
+# A stage prints the tail of its log when it fails. OpenROAD can end with
+# status 0 after an error in its script, so the stage's database must exist.
+run_stage = rm -f $@ && $(OPENROAD) -log $(BUILD)/$(1)/$(1).log flow/$(2).tcl > $(BUILD)/$(1)/$(1).out 2>&1 \
+    && test -s $@ || { tail -20 $(BUILD)/$(1)/$(1).out; exit 1; }
 
 $(BUILD)/floorplan/mcb_floorplan.odb: $(BUILD)/floorplan/inputs.sha
 	$(call run_stage,floorplan,floorplan)
@@ -207,8 +208,9 @@ $(VIEWS)/inputs.sha: FORCE | $(BUILD)/final/mcb_final.odb
 	    constraints/func.sdc constraints/shift.sdc
 
 $(VIEWS)/mcb_%.lib: $(VIEWS)/inputs.sha
+	rm -f $@
 	CORNER=$* $(OPENROAD) -log $(VIEWS)/views_$*.log flow/views.tcl > $(VIEWS)/views_$*.out 2>&1 \
-	    || { tail -20 $(VIEWS)/views_$*.out; exit 1; }
+	    && test -s $@ || { tail -20 $(VIEWS)/views_$*.out; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Layout picture

@@ -34,12 +34,10 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
-# The router stops after its first repair iteration. With the global-route
-# overflow of run 18 (2,519), the first pass left 100,431 violations after
-# 72 minutes on eight threads, and the next pass ran as slowly, so twenty
-# passes could not end in a working day. The violations that remain are
-# reported by sign-off's routing check, and a report is written after each
-# pass.
+# The router takes an end iteration of 2 as three passes (0 to 2). Each pass
+# over the whole block took 40 to 50 minutes in runs 19 and 20, so twenty
+# could not end in a working day. The violations that remain are reported
+# by sign-off's routing check, and a report is written after each pass.
 detailed_route \
     -droute_end_iter 2 \
     -output_drc $build/droute/route_drc.rpt \

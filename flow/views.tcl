@@ -19,8 +19,8 @@ set lib_dir      $platform_dir/lib/NLDM
 set suffix [dict get {slow SS fast FF} $corner]
 suppress_message STA 1212
 foreach vt {L R SL} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${suffix}_nldm_*.lib.gz]
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${suffix}_nldm_${date}.lib.gz
     }
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${suffix}_nldm_220123.lib
 }

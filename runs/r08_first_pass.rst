@@ -110,10 +110,11 @@ Detailed route of run 20
 ========================
 
 The route stage ran on twelve threads with ``-droute_end_iter 2``, which the
-router takes as three passes (0 to 2). The first two passes::
+router takes as three passes (0 to 2), 2 hours 19 minutes in all::
 
    pass 0:  83,622 violations, 46 minutes, peak 39.0 GB (run 19: 100,431)
    pass 1:  33,312 violations, 53 minutes, peak 42.0 GB
+   pass 2:  30,644 violations, 39 minutes
 
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
    EOL                  0   1622      0    889      0    875      0    143      0     53      0      0
@@ -122,9 +123,79 @@ router takes as three passes (0 to 2). The first two passes::
    eolKeepOut           0   6601      0   2859      0   4451      0    735      0    153      0      4
 
 The overflow of global routing fell tenfold from run 18, but the first pass
-left only a sixth fewer violations. They are spread over M2 to M4 in every
-region, end-of-line keep-outs and shorts first, so they come from the
-density of pins and wires at 58% design utilization rather than from the
-few overflowing gcells. Three passes cannot clear them; the layout needs the
-router's full iteration count, which takes longer than a session at this
-density, or a lower cell density.
+left only a sixth fewer violations. They lie on M2 to M4, end-of-line
+keep-outs and shorts first, in the two bands of rows that carry every
+macro's wires: the north band over the cell-store write pins and the south
+band under the read pins. The final report's markers, counted in 20 um
+squares (x to the right, y upward, um)::
+
+          x:  0    20    40    60    80   100   120   140   160   180   200   220   240   260   280
+   y 120     27   129   976  1823   348  1028   318   155   191   207   432   388   623   521   164
+   y 100     45   341  1077   114    19   179    18    96    29    21    19     9   118   481   339
+   y  40     57   168   133     0     0     0     6   375    35     0     1     0    14   225    95
+   y  20    103   481   863   685   190   888   718   299   280   167   304   281   148   234   268
+   y   0    168   106   503  1143   310  1211  1129   180   274   557   545  1177   444   390   576
+
+(rows y = 60 and 80 lie beside the macros and hold under 240 each). So the
+violations come from the density of pins and wires in the two bands at 58%
+design utilization, rather than from the few overflowing gcells. Three
+passes cannot clear them, and each pass takes 40 to 50 minutes; the bands
+need fewer cells or more room, or the router its full iteration count.
+
+Final database and sign-off of run 20
+=====================================
+
+The ECO stage ran with ``ECO=0``: it extracted the routed database with the
+platform's OpenRCX rules and wrote it as the final database without repair,
+because the ECO's router would take up all 30,644 violations again. Its
+report at SS, with the flow's SDC (scan enable free), reads::
+
+   worst slack max -362.55
+   worst slack min -96.23
+   tns max -154293.05
+
+The worst setup path is the admission loop into the limit flags, from the
+staging register through the room check and the charge broadcast::
+
+   u_cell_store.stage_bank[1]/QN       435.12
+   _069371_/Y (OR5x1, 51.7 fF wire)    692.89
+   place7079 .. place7070 (charge)    1028.34 .. 1260.44
+   u_accounting.at_limit[0][59]/D     1692.04   slack -362.55
+
+An OR5x1 drives a long wire for 229 ps, and the charge reaches the 128
+counters through a BUFx5 and a BUFx2 at slews over 100 ps: placement
+estimates did not see these wires. The hold misses of that report are on
+scan inputs, which sign-off's functional mode holds by case analysis.
+
+The GDS took 31 seconds to stream (184 MB). The project's own checks on the
+final database all pass: the scan shift through 18 chains (10,230 scan
+flops), the four-state reset run, the scan-order check, and the cell mix
+(93,308 standard cells, hold buffers 4.42% of cell area, SLVT 17.64% of
+cells). The hand-off views were written from it.
+
+``signoff run signoff/mcb.toml -j 8 --record`` was still running when this
+record was committed. The checks that had reported::
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   FAIL  structure    5 of 6 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  grid         7 of 7 items passed
+   FAIL  crossings    6 of 9 items passed
+   PASS  gatesim      22 of 22 items passed, 647 s
+   PASS  placement    4 of 4 items passed
+   PASS  macros       11 of 11 items passed
+   FAIL  lvs          5 of 7 items passed
+         fail gds/wires: 12 wires, vias or pins of the database are missing from the GDS: on M2 ...
+         fail shorts: 1439 shorts: VDD to VSS to _000001_ to _000039_, wr_data[108] to wr_data[151], ...
+
+Structure failed on the 15 reserved header inputs, which are now listed under
+``[[allow]]``. Crossings failed on the configuration: the register-port
+entry named the RTL's request registers, which synthesis names after the
+outputs that they drive, and the shift-mode reset entry matched nothing,
+since sign-off does not search the shift mode. Both are corrected. The LVS
+shorts come from the routing violations; the 12 missing M2 shapes are not
+yet explained.

@@ -49,9 +49,10 @@ scheme = "synchroniser"
 from   = ["u_reg_port.done_level"]
 reason = "the access done flag returns to clk_reg through a two-stage synchronizer"
 
+# Synthesis names the request registers after the outputs that they drive.
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_port.request_we", "u_reg_port.request_addr", "u_reg_port.request_wdata"]
+from   = ["u_reg_port.access_we", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
 reason = "held stable from the request until the done flag returns, and used in clk_core only after the synchronized request"
 
 [[crossing]]
@@ -65,12 +66,6 @@ from   = ["rst_core_n", "rst_pfc_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "each reset pin enters every domain that it resets through a reset synchronizer on that domain's clock"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_pfc_n", "rst_reg_n"]
-modes  = ["shift"]
-reason = "test mode takes each domain reset from its pin, which the tester holds inactive while it shifts"
-
 # ------------------------------------------------------------------------------
 # Inserted logic
 # ------------------------------------------------------------------------------
@@ -79,6 +74,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops, chains and the scan enable tree are inserted by the flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["wr_header[17]", "wr_header[18]", "wr_header[19]", "wr_header[20]",
+          "wr_header[21]", "wr_header[22]", "wr_header[23]", "wr_header[24]",
+          "wr_header[25]", "wr_header[26]", "wr_header[27]", "wr_header[28]",
+          "wr_header[29]", "wr_header[30]", "wr_header[31]"]
+reason = "header bits 31:17 are reserved: the write port neither stores nor decodes them"
 
 # ------------------------------------------------------------------------------
 # Ports without a budget

@@ -10,11 +10,11 @@ PFC stops reading within six core cycles. The block is one flat level, `mcb`,
 in ASAP7 at 1.0625 GHz, with eight SRAM macros and scheduled clock skew on its
 SRAM and accounting loops.
 
-![Placed mcb, units coloured](doc/layout_placed.png)
+![Routed mcb, units coloured](doc/layout_routed.png)
 
-The picture is the legal placement of run 20 (`runs/runs.rst`, RTL of
+The picture is the routed database of run 20 (`runs/runs.rst`, RTL of
 d637cfd, flow of this commit), drawn by `scripts/layout_dump.tcl` and
-`scripts/layout_picture.py` (`make picture`). Macros are dark grey,
+`scripts/layout_picture.py` (`make picture-routed`). Macros are dark grey,
 accounting red, write port orange, cell writer yellow, cell write registers
 olive, readers blue, crossbar green and the register port violet. All eight
 macros stand 24 um below the north edge under a band of rows that holds the
@@ -23,45 +23,62 @@ cell-store pin channels carry wires only.
 
 ## Status
 
-The design is **not signed off**. No full `signoff run` of a layout has
-finished at this commit: detailed routing of run 20 is in its third and last
-pass, and the GDS, the sign-off run and the own checks on the routed
-database follow it. RTL freeze has **not** been declared.
+The design is **not signed off**. The first full `signoff run` of a layout
+(run 20) was still running at this commit. Of its checks, lock, size,
+design, bench, equiv, coverage, grid, gatesim (22 runs on the synthesized
+and final netlists), placement and macros pass, and antenna, rebuilt and
+frozen have nothing to judge. Three fail, and the run's other checks
+(routing, DRC, power, IR drop, timing, mutants, goals, faults, record) had
+not reported:
+- structure: the 15 reserved header inputs `wr_header[31:17]` are unread.
+  They are now listed under `[[allow]]` with their reason.
+- crossings: the qualified register-port entry named the RTL's request
+  registers, which synthesis names after the outputs that they drive
+  (`u_reg_port.access_*`), so 2,885 crossings went unlisted; and the
+  shift-mode reset entry matched nothing, since sign-off does not search the
+  shift mode. Both entries are corrected in `signoff/mcb.toml`.
+- lvs: 1,439 shorts, from the routing violations, and 12 M2 shapes of the
+  database missing from the GDS (cause not yet found).
+
+No `signoff/pending` list exists yet, so the run's verdict will be FAIL.
+RTL freeze has **not** been declared.
 `mcb` is one flat level, so its sign-off timing is already flat timing.
 
 The figures below are from run 20 unless a row says otherwise: the RTL of
-d637cfd and the flow of this commit, from synthesis through global routing
-and two passes of detailed routing (record runs/r08). Global routing ended
-with an overflow of 249 (run 18: 2,519). The second detailed-route pass left
-33,312 violations, so the layout will not be clean, and the timing ECO stage
-(`flow/eco.tcl`) is to run with `ECO=0`: it extracts and reports the routed
-database and does not repair. The bench figures are from
-`signoff run --only lock,design,bench,coverage,mutants` on this RTL (the
-mutant figures with the `limits` run).
+d637cfd and the flow of this commit, from synthesis through two passes of
+detailed routing, GDS and `signoff run signoff/mcb.toml --record` (record
+runs/r08). Global routing ended with an overflow of 249 (run 18: 2,519), and
+detailed routing ended after three passes with 30,644 violations, so the
+layout is not clean and the timing ECO stage (`flow/eco.tcl`) was run with
+`ECO=0`: it extracted and reported the routed database and did not repair.
+Its report on OpenRCX parasitics at SS, with the flow's own SDC (scan
+enable free), reads -362.6 ps setup (TNS -154.3 ns) and -96.2 ps hold.
+The run used the stage databases of the build cache, whose stamps match the
+content of this commit's files; it was not a run from an empty build folder.
 
 The table gives each target of the specification against what was measured,
 and the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells written per 1,000 cycles, uniform multicast | >= 950 | 994 | bench `test=workload`, `signoff run --only lock,design,bench,coverage,mutants` at d637cfd |
+| Cells written per 1,000 cycles, uniform multicast | >= 950 | 994 | bench `test=workload`, sign-off run of run 20 (bench check) |
 | Copies read per 1,000 cycles | >= 2,850 | 2,902 | same run |
 | Acceptance to first copy, no contention | <= 11 cycles | 9 | bench `test=latency`, same run |
 | Paused output, last new copy | <= 6 cycles | 5 (design bound 6) | bench `test=pause`, same run |
 | Coverage, lines and branches | >= 90% | 100%, 100% | same run |
-| Mutants, all and control | >= 85%, >= 70% | 96.7% (29 of 30), 90% (18 of 20) | same run; survivors listed below |
+| Mutants, all and control | >= 85%, >= 70% | 96.7% (29 of 30), 90% (18 of 20) in `signoff run --only lock,design,bench,mutants` at 2beba17 | same run; survivors listed below |
 | Instances, about 48,000 (L from 2 to 6) | nearest | 74,033 at L = 2 synthesized, 93,308 standard cells after the tree | `make synth` of run 20 (runs/r01 for each L); `make check-cells` |
-| Outline 2.2:1 at 52% starting utilization | 2.2, 52% | 304.128 x 138.24 um core, 58% design utilization after the tree (24,577 um2) | floorplan of run 20 |
+| Outline 2.2:1 at 52% starting utilization | 2.2, 52% | 304.128 x 138.24 um core, 58% design utilization after the tree (24,577 um2) | floorplan and hold repair of run 20 |
 | Setup and hold after the tree, placement estimates | >= 0 | -110.1 ps setup (TNS -4.2 ns), +12.8 ps hold | run 20 after hold repair, runs/r08 |
 | Global route overflow | 0 | 249 (M2 29, M4 101, M6 117, M7 2), missed | run 20, runs/r08 |
-| Detailed route violations | 0 | 33,312 after the second of three passes, missed | run 20, runs/r08 |
-| Setup and hold, extracted, every mode and corner | >= 0 | not measured yet | sign-off run of run 20 |
+| Detailed route violations | 0 | 30,644 after three passes, missed | run 20, runs/r08 |
+| Setup and hold, extracted, every mode and corner | >= 0 | sign-off's timing had not reported; the ECO stage's own report reads -362.6 ps setup and -96.2 ps hold at SS | sign-off run of run 20 |
 | Core insertion delay / skew outside groups, SS | <= 350 / 80 ps | 405.4 ps latest, 83.0 ps, missed (placement estimates, run 20 after hold repair) | `make clock_report` on the sign-off run's extracted parasitics |
 | Scheduled offsets within 20 ps of intent, 150 ps of nominal, SS | desc_write +120, accounting +120, sram_bank 0 | +3.2, +118.1, +115.3 ps (FF: -4.3, +54.4, +68.1), placement estimates, same database | same run of the clock report |
-| Hold buffers under 10% of cell area | < 10% | 4.42% (7,368 `hold` cells, 537.1 of 12,159.9 um2), run 20 after hold repair | `make check-cells` on run 20's final database |
-| SLVT share of cells | <= 35% | 17.6% of cells (17.9% of area), same database | same run |
-| Scan shift through all 18 chains, four-state reset, scan order | pass | all three pass on run 20 after hold repair | `make checks` on run 20's final database |
-| Static IR drop per rail | <= 3% | not measured yet | sign-off run of run 20 |
+| Hold buffers under 10% of cell area | < 10% | 4.42% (7,368 `hold` cells, 537.1 of 12,159.9 um2) | `make check-cells` on run 20's final database |
+| SLVT share of cells | <= 35% | 17.6% of cells (17.9% of area) | same run |
+| Scan shift through all 18 chains, four-state reset, scan order | pass | all three pass | `make checks` on run 20's final database |
+| Static IR drop per rail | <= 3% | sign-off's IR check had not reported | sign-off run of run 20 |
 
 ## What is closed and what is open
 
@@ -88,22 +105,32 @@ Closed at the commit of this README:
 - Scan chains are stitched and reordered by the project's own scripts; the
   scan shift simulation, the four-state reset run and the scan-order check
   pass (doc/checks.rst).
+- A first routed layout and its GDS exist (run 20), and the hand-off views
+  were written from it (`make views`: Liberty and SPEF for SS and FF, each
+  in a session of its own, LEF abstract, netlist and SDC). Equivalence of
+  the final netlist to the synthesized one and the bench on both netlists
+  pass in sign-off.
 
 Open:
-- Not signed off. Run 20's detailed route is in its third pass; its GDS,
-  the full sign-off run in both modes, the clock report on extracted
-  parasitics, the `signoff/pending` rows and the hand-off views are still
-  to come. `flow/eco.tcl` and `flow/views.tcl` have not run yet.
-- Detailed routing leaves violations: 83,622 after the first pass and
-  33,312 after the second (M2 end-of-line keep-out and shorts, M3 and M4
-  spacing), at 58% design utilization with the 52% outline.
+- Not signed off. Run 20's first full sign-off run had not finished at
+  this commit; `signoff/pending` does not exist yet. The project's own
+  clock report on the sign-off run's extracted parasitics has not run.
+- Detailed routing leaves 30,644 violations after three passes (M2
+  end-of-line keep-outs and shorts, M3 and M4 spacing), in the north and
+  south bands of rows that carry the macros' wires, at 58% design
+  utilization with the 52% outline. Each pass takes 40 to 50 minutes on
+  twelve threads.
 - Global route overflow of 249 (M6 117, M4 101).
-- Setup after the tree: -110.1 ps (TNS -4.2 ns) at placement estimates,
-  -201.9 ps on global-route parasitics. The worst paths run from the core's
-  copy of the PFC reset flag into the readers' request registers, then the
-  charge loop into `at_limit` and the pause request beat. Clock-gate enables
-  from `wr_valid` (`u_write_port.u_head_gate`) missed by 94.5 ps in run 18
-  and are not yet addressed.
+- Setup: -110.1 ps (TNS -4.2 ns) after the tree at placement estimates,
+  -201.9 ps on global-route parasitics, -362.6 ps extracted. The worst
+  extracted path is the admission loop: from the staging register through
+  the room check and the charge broadcast into `at_limit`, with an OR5x1
+  driving a long wire (229 ps) and weak buffers on the charge fanout. The
+  timing ECO stage (`flow/eco.tcl`, repair at both corners, incremental
+  route) has not run, since the router would take up every routing
+  violation again.
+- Clock-gate enables from `wr_valid` (`u_write_port.u_head_gate`) missed by
+  94.5 ps in run 18 and are not yet addressed.
 - Core clock insertion delay (405.4 ps against 350) and skew (83.0 ps
   against 80) at placement estimates. SLVT gates and buffers lowered the
   mean arrival by 22 ps but not the spread of the tree builder's leaves.
