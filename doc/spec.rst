@@ -579,10 +579,16 @@ entered in the table below.
 ==============  =========  ==================  ==================
 Group           Intended   Achieved at SS      Achieved at FF
 ==============  =========  ==================  ==================
-``sram_bank``   0 ps       to be measured      to be measured
-``desc_write``  +120 ps    to be measured      to be measured
-``accounting``  +120 ps    to be measured      to be measured
+``sram_bank``   0 ps       -6.3 ps             -13.5 ps
+``desc_write``  +120 ps    +122.0 ps           +58.4 ps
+``accounting``  +120 ps    +110.3 ps           +62.8 ps
 ==============  =========  ==================  ==================
+
+The achieved offsets are the mean arrival of each group less the mean of the
+registers outside the groups, from ``make clock_report`` on the parasitics
+that sign-off extracted from run 20's routed layout (runs/r08). The
+branches are built at the slow corner, so the fast-corner offsets are about
+half.
 
 The offsets cost time on the paths that leave a late group for a nominal
 one. The bypass count into the resolve cycle and into the credit loses

@@ -199,3 +199,42 @@ outputs that they drive, and the shift-mode reset entry matched nothing,
 since sign-off does not search the shift mode. Both are corrected. The LVS
 shorts come from the routing violations; the 12 missing M2 shapes are not
 yet explained.
+
+Checks that reported later in the same run::
+
+   PASS  power        5 of 5 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   1 of 13 items passed
+         fail slew/func/SS: 11851 pins over; worst scan_en_buffer16/A 3.102 ns (at most 0.32)
+         fail capacitance/func/SS: 5 pins over; worst _129202_/Y 30.05 fF (at most 23.04)
+   FAIL  slack        33 of 42 items passed
+         fail setup/func/SS: -0.36255 ns, u_cell_store.stage_bank[1]/QN to u_accounting.at_limit[0][59]/D; 2125 of 22101 endpoints miss
+         fail hold/func/FF: -0.096233 ns, u_accounting.xoff[71]/QN to u_cell_store.bank[0].entry[1].cell_wreg_data[17]/SI; 679 of 22024 endpoints miss
+         fail hold/shift/FF: -0.12903 ns, u_pause_sync.pause_capture[61]/QN to u_pause_sync.u_level_sync.sync_stage1[61]/D; 922 of 21753 endpoints miss
+   PASS  corners      11 of 11 items passed
+   FAIL  drc          2 of 26 items passed
+         fail rule/M3.S.6: 4152 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   PASS  mutants      2 of 2 items passed
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 10.068 % (at most 3), 70.5 mV at u_desc_store.bank[1].u_sram.u_macro (142.654, 66.144)
+         fail drop/VSS: 10.208 % (at most 3), 71.5 mV at u_desc_store.bank[0].u_sram.u_macro (142.654, 99.36)
+
+Sign-off's setup figure at SS equals the ECO stage's own report to the
+picosecond. The slew misses start at the scan enable tree, which the
+functional SDC holds at 0, so that no repair sees its slew. The IR drop
+peaks at the descriptor macros between the cell-store pairs, which the
+macro grid reaches through M5 stripes alone.
+
+The project's clock report on sign-off's SPEF (``make clock_report``)::
+
+   registers (ps)           sinks     mean      min      max  check
+   outside the groups        5957    385.0    336.8    472.9  FAIL
+   skew                                                136.1  FAIL
+   group (ps from mean)    intent     mean      min      max   sinks  check
+   sram_bank                    0     -6.3    -64.2    103.4    2416  pass
+   desc_write                 120    122.0     88.2    164.4     184  pass
+   accounting                 120    110.3     80.8    144.7    1536  pass
+
+At FF the groups come out at -13.5, +58.4 and +62.8 ps. Extraction widened
+the spread of the free-running registers from 83.0 ps at placement
+estimates to 136.1 ps.

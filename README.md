@@ -24,23 +24,20 @@ cell-store pin channels carry wires only.
 ## Status
 
 The design is **not signed off**. The first full `signoff run` of a layout
-(run 20) was still running at this commit. Of its checks, lock, size,
-design, bench, equiv, coverage, grid, gatesim (22 runs on the synthesized
-and final netlists), placement and macros pass, and antenna, rebuilt and
-frozen have nothing to judge. Three fail, and the run's other checks
-(routing, DRC, power, IR drop, timing, mutants, goals, faults, record) had
-not reported:
-- structure: the 15 reserved header inputs `wr_header[31:17]` are unread.
-  They are now listed under `[[allow]]` with their reason.
-- crossings: the qualified register-port entry named the RTL's request
-  registers, which synthesis names after the outputs that they drive
-  (`u_reg_port.access_*`), so 2,885 crossings went unlisted; and the
-  shift-mode reset entry matched nothing, since sign-off does not search the
-  shift mode. Both entries are corrected in `signoff/mcb.toml`.
-- lvs: 1,439 shorts, from the routing violations, and 12 M2 shapes of the
-  database missing from the GDS (cause not yet found).
+(run 20, `signoff run signoff/mcb.toml -j 8 --record`) was still running at
+this commit, in its routing, RTL and timing-audit checks. Its other checks
+have reported:
 
-No `signoff/pending` list exists yet, so the run's verdict will be FAIL.
+| Result | Checks |
+|---|---|
+| pass | lock, size, design, bench, equiv, coverage, grid, gatesim (22 runs on the synthesized and final netlists), placement, macros, power, parasitics, corners, mutants |
+| nothing to judge | antenna (the kit has no antenna rules), rebuilt, frozen |
+| fail, configuration (corrected since) | structure: the 15 reserved header inputs `wr_header[31:17]` were not listed under `[[allow]]`; crossings: the register-port entry named the RTL's request registers, which synthesis names after the outputs that they drive, and a shift-mode reset entry matched nothing |
+| fail, layout | lvs (1,439 shorts from the routing violations; 12 M2 shapes missing from the GDS), drc (the routing violations, and the same 12 shapes), electrical (11,851 pins over the 0.32 ns slew limit, worst 3.1 ns on the scan enable tree; 5 pins over their capacitance limit), slack (setup -362.6 ps at SS, hold -96.2 ps at FF, shift-mode hold -129.0 ps at FF), ir (10.1% on VDD and 10.2% on VSS at the descriptor macros, limit 3%) |
+
+Every failing layout item now stands in `signoff/pending` with its figure
+and cause. The run started before that list existed, so its verdict is
+FAIL; a run with the list and the corrected configuration has not been made.
 RTL freeze has **not** been declared.
 `mcb` is one flat level, so its sign-off timing is already flat timing.
 
@@ -72,13 +69,13 @@ and the run that measured it.
 | Setup and hold after the tree, placement estimates | >= 0 | -110.1 ps setup (TNS -4.2 ns), +12.8 ps hold | run 20 after hold repair, runs/r08 |
 | Global route overflow | 0 | 249 (M2 29, M4 101, M6 117, M7 2), missed | run 20, runs/r08 |
 | Detailed route violations | 0 | 30,644 after three passes, missed | run 20, runs/r08 |
-| Setup and hold, extracted, every mode and corner | >= 0 | sign-off's timing had not reported; the ECO stage's own report reads -362.6 ps setup and -96.2 ps hold at SS | sign-off run of run 20 |
-| Core insertion delay / skew outside groups, SS | <= 350 / 80 ps | 405.4 ps latest, 83.0 ps, missed (placement estimates, run 20 after hold repair) | `make clock_report` on the sign-off run's extracted parasitics |
-| Scheduled offsets within 20 ps of intent, 150 ps of nominal, SS | desc_write +120, accounting +120, sram_bank 0 | +3.2, +118.1, +115.3 ps (FF: -4.3, +54.4, +68.1), placement estimates, same database | same run of the clock report |
+| Setup and hold, extracted, every mode and corner | >= 0 | setup -362.6 ps at SS (2,125 endpoints, TNS -154.5 ns), -94.0 at TT, -63.5 at FF; hold -55.2, -80.8, -96.2 ps in func and -105.6, -113.4, -129.0 ps in shift (SS, TT, FF), missed | sign-off run of run 20 |
+| Core insertion delay / skew outside groups, SS | <= 350 / 80 ps | 472.9 ps latest, 136.1 ps, missed (placement estimates after hold repair: 405.4 and 83.0 ps) | `make clock_report` on the sign-off run's extracted parasitics |
+| Scheduled offsets within 20 ps of intent, 150 ps of nominal, SS | desc_write +120, accounting +120, sram_bank 0 | +122.0, +110.3, -6.3 ps, met (FF: +58.4, +62.8, -13.5) | same run of the clock report |
 | Hold buffers under 10% of cell area | < 10% | 4.42% (7,368 `hold` cells, 537.1 of 12,159.9 um2) | `make check-cells` on run 20's final database |
 | SLVT share of cells | <= 35% | 17.6% of cells (17.9% of area) | same run |
 | Scan shift through all 18 chains, four-state reset, scan order | pass | all three pass | `make checks` on run 20's final database |
-| Static IR drop per rail | <= 3% | sign-off's IR check had not reported | sign-off run of run 20 |
+| Static IR drop per rail | <= 3% | 10.1% VDD, 10.2% VSS at the descriptor macros, missed | sign-off run of run 20 |
 
 ## What is closed and what is open
 
@@ -113,8 +110,14 @@ Closed at the commit of this README:
 
 Open:
 - Not signed off. Run 20's first full sign-off run had not finished at
-  this commit; `signoff/pending` does not exist yet. The project's own
-  clock report on the sign-off run's extracted parasitics has not run.
+  this commit, and no run has yet been made with `signoff/pending` in place.
+- Static IR drop of 10.1% and 10.2% at the descriptor macros (limit 3%):
+  the macro grid reaches them only through M5 stripes.
+- Slew: the scan enable tree, held by case analysis in the functional SDC,
+  is left out of slew repair (3.1 ns at its chain buffers).
+- Hold in sign-off: scan inputs of the cell write registers in func mode
+  (-96.2 ps at FF) and the pause capture into the first synchronizer stage
+  in shift mode (-129.0 ps at FF).
 - Detailed routing leaves 30,644 violations after three passes (M2
   end-of-line keep-outs and shorts, M3 and M4 spacing), in the north and
   south bands of rows that carry the macros' wires, at 58% design
@@ -131,9 +134,11 @@ Open:
   violation again.
 - Clock-gate enables from `wr_valid` (`u_write_port.u_head_gate`) missed by
   94.5 ps in run 18 and are not yet addressed.
-- Core clock insertion delay (405.4 ps against 350) and skew (83.0 ps
-  against 80) at placement estimates. SLVT gates and buffers lowered the
-  mean arrival by 22 ps but not the spread of the tree builder's leaves.
+- Core clock insertion delay (472.9 ps against 350) and skew (136.1 ps
+  against 80) on extracted parasitics at SS (405.4 and 83.0 ps at placement
+  estimates). SLVT gates and buffers lowered the mean arrival by 22 ps but
+  not the spread of the tree builder's leaves. The scheduled offsets meet
+  their intent within 20 ps.
 - The cell count is about 54% over the planned 48,000 at the smallest class
   count, because the accounting costs three times its estimate (runs/r01).
 - Three mutants survive. Two change reset values that the specification
