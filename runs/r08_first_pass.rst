@@ -238,3 +238,24 @@ The project's clock report on sign-off's SPEF (``make clock_report``)::
 At FF the groups come out at -13.5, +58.4 and +62.8 ps. Extraction widened
 the spread of the free-running registers from 83.0 ps at placement
 estimates to 136.1 ps.
+
+The clock checks of sign-off::
+
+   FAIL  clocks       17 of 22 items passed
+         fail port_skew/func/SS/clk_core: 0.067018 ns (at most 0.047059), u_write_port.head_data[231]/CLK at 0.4418, mean 0.3748; 50 of 1688 port registers over
+         fail slew/func/TT: 153.8 ps (at most 60), u_cell_store.bank[3].entry[1].cell_wreg_data[86]/CLK; 1884 of 10234 pins over
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          22 of 22 items passed
+
+What the pass calls for
+=======================
+
+The layout, not the RTL, sets most of the misses: the routing violations
+behind LVS and DRC, the scan enable tree's slew, the grid at the
+descriptor macros, and wires that placement estimates did not see. Before
+RTL freeze, the admission loop into ``at_limit`` must be repaired on routed
+wires (the ECO stage) to show whether it needs an RTL change, and the write
+port's head-register gate, whose enable comes from ``wr_valid`` (-94.5 ps in
+run 18) and whose registers are clocked 67 ps late at the port, must be
+settled. RTL freeze is therefore not declared in this pass.
