@@ -123,7 +123,7 @@ export ECO
 
 $(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/droute/mcb_routed.odb
 	@$(STAMP) $@ "ECO=$(ECO)" $(BUILD)/droute/mcb_routed.odb flow/corners.tcl \
-	    flow/eco.tcl constraints/func.sdc
+	    flow/eco.tcl flow/extract.tcl constraints/func.sdc
 
 # A stage prints the tail of its log when it fails. OpenROAD can end with
 # status 0 after an error in its script, so the stage's database must exist.

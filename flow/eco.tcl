@@ -17,44 +17,45 @@ read_sdc $::env(FLOW_DIR)/../constraints/func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
-set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 file mkdir $build/eco
 
 # ------------------------------------------------------------------------------
 # Extraction
 # ------------------------------------------------------------------------------
-# One extraction serves both corners. Each corner reads the SPEF on its own,
-# since a single read annotates the first corner alone.
-define_process_corner -ext_model_index 0 X
-
-proc extract_and_report {tag} {
-    global build rules
-    extract_parasitics -ext_model_file $rules
-    write_spef $build/eco/mcb_$tag.spef
-    read_spef -corner slow $build/eco/mcb_$tag.spef
-    read_spef -corner fast $build/eco/mcb_$tag.spef
+# extract_parasitics drops the routed wires' patches from the database in its
+# session, so each extraction runs in a session of its own (extract.tcl) on a
+# written database. One SPEF serves both corners, and each corner reads it
+# on its own, since a single read annotates the first corner alone.
+proc extract_and_report {tag db} {
+    global build
+    set spef $build/eco/mcb_$tag.spef
+    exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef \
+        openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl > $build/eco/extract_$tag.log 2>@1
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
     puts "eco: timing $tag"
     report_worst_slack -max
     report_worst_slack -min
     report_tns
 }
 
-extract_and_report before
-
 # With ECO = 0 the routed database becomes the final one unchanged. That
 # serves while detailed routing still leaves violations, since the ECO's
 # router would take them all up again.
 if {$::env(ECO) == 0} {
+    file mkdir $build/final
+    write_db  $build/final/mcb_final.odb
+    write_def $build/final/mcb_final.def
+    extract_and_report final $build/final/mcb_final.odb
     puts "eco: ECO = 0, no repair"
     report_checks -path_delay max -group_path_count 20 -format end > $build/eco/setup_endpoints.rpt
     report_checks -path_delay min -group_path_count 20 -format end > $build/eco/hold_endpoints.rpt
     report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} \
         > $build/eco/setup_paths.rpt
-    file mkdir $build/final
-    write_db  $build/final/mcb_final.odb
-    write_def $build/final/mcb_final.def
     exit
 }
+
+extract_and_report before $build/droute/mcb_routed.odb
 
 
 # ------------------------------------------------------------------------------
@@ -173,11 +174,11 @@ detailed_route \
     -output_drc $build/eco/route_drc.rpt \
     -verbose 1
 
-extract_and_report after
-report_checks -path_delay max -group_path_count 20 -format end > $build/eco/setup_endpoints.rpt
-report_checks -path_delay min -group_path_count 20 -format end > $build/eco/hold_endpoints.rpt
-report_design_area
-
 file mkdir $build/final
 write_db  $build/final/mcb_final.odb
 write_def $build/final/mcb_final.def
+
+extract_and_report after $build/final/mcb_final.odb
+report_checks -path_delay max -group_path_count 20 -format end > $build/eco/setup_endpoints.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $build/eco/hold_endpoints.rpt
+report_design_area
