@@ -13,7 +13,7 @@ SRAM and accounting loops.
 ![Routed mcb, units coloured](doc/layout_routed.png)
 
 The picture is the routed database of run 20 (`runs/runs.rst`, RTL of
-d637cfd, flow of this commit), drawn by `scripts/layout_dump.tcl` and
+d637cfd, flow of 34ffdfb), drawn by `scripts/layout_dump.tcl` and
 `scripts/layout_picture.py` (`make picture-routed`). Macros are dark grey,
 accounting red, write port orange, cell writer yellow, cell write registers
 olive, readers blue, crossbar green and the register port violet. All eight
@@ -23,26 +23,28 @@ cell-store pin channels carry wires only.
 
 ## Status
 
-The design is **not signed off**. The first full `signoff run` of a layout
-(run 20, `signoff run signoff/mcb.toml -j 8 --record`) was still running at
-this commit, in its routing, RTL and timing-audit checks. Its other checks
-have reported:
+The design is **not signed off**. Run 20 is the first layout to go through
+a full `signoff run signoff/mcb.toml --record` in both modes (`func` and
+`shift`) at SS, TT and FF. The table gives its checks.
 
 | Result | Checks |
 |---|---|
-| pass | lock, size, design, bench, equiv, coverage, grid, gatesim (22 runs on the synthesized and final netlists), placement, macros, power, parasitics, corners, mutants |
+| pass | lock, size, design, bench, equiv, coverage, grid, gatesim (22 runs on the synthesized and final netlists), placement, macros, power, parasitics, corners, mutants, exceptions, constrained, sdc |
 | nothing to judge | antenna (the kit has no antenna rules), rebuilt, frozen |
 | fail, configuration (corrected since) | structure: the 15 reserved header inputs `wr_header[31:17]` were not listed under `[[allow]]`; crossings: the register-port entry named the RTL's request registers, which synthesis names after the outputs that they drive, and a shift-mode reset entry matched nothing |
-| fail, layout | lvs (1,439 shorts from the routing violations; 12 M2 shapes missing from the GDS), drc (the routing violations, and the same 12 shapes), electrical (11,851 pins over the 0.32 ns slew limit, worst 3.1 ns on the scan enable tree; 5 pins over their capacitance limit), slack (setup -362.6 ps at SS, hold -96.2 ps at FF, shift-mode hold -129.0 ps at FF), ir (10.1% on VDD and 10.2% on VSS at the descriptor macros, limit 3%) |
+| fail, layout | routing and lvs (the 30,644 routing violations; 1,439 shorts; 12 M2 shapes missing from the GDS), drc (the same), electrical (11,851 pins over the 0.32 ns slew limit, worst 3.1 ns on the scan enable tree; 5 pins over their capacitance limit), slack (setup -362.6 ps at SS, hold -96.2 ps at FF, shift-mode hold -129.0 ps at FF), clocks (port-register skew 67 ps against 47, clock slew 153.8 ps at TT against 60), ir (10.1% on VDD and 10.2% on VSS at the descriptor macros, limit 3%) |
+| not finished at this commit | rtl (its proof had run for over an hour), and after it levels, goals, faults and record |
 
-Every failing layout item now stands in `signoff/pending` with its figure
-and cause. The run started before that list existed, so its verdict is
-FAIL; a run with the list and the corrected configuration has not been made.
-RTL freeze has **not** been declared.
+Every failing layout item stands in `signoff/pending` with its figure and
+cause. That run started before the list existed, so its verdict can only be
+FAIL. A second full run on the same layout, with the list and the corrected
+configuration, was under way at this commit (structure and crossings pass in
+it); its verdict is not known here. RTL freeze has **not** been declared
+(runs/r08 gives the reason).
 `mcb` is one flat level, so its sign-off timing is already flat timing.
 
 The figures below are from run 20 unless a row says otherwise: the RTL of
-d637cfd and the flow of this commit, from synthesis through two passes of
+d637cfd and the flow of 34ffdfb, from synthesis through three passes of
 detailed routing, GDS and `signoff run signoff/mcb.toml --record` (record
 runs/r08). Global routing ended with an overflow of 249 (run 18: 2,519), and
 detailed routing ended after three passes with 30,644 violations, so the
@@ -50,8 +52,12 @@ layout is not clean and the timing ECO stage (`flow/eco.tcl`) was run with
 `ECO=0`: it extracted and reported the routed database and did not repair.
 Its report on OpenRCX parasitics at SS, with the flow's own SDC (scan
 enable free), reads -362.6 ps setup (TNS -154.3 ns) and -96.2 ps hold.
-The run used the stage databases of the build cache, whose stamps match the
-content of this commit's files; it was not a run from an empty build folder.
+The run used the stage databases of the build cache, whose stamps matched
+the content of that commit's files; it was not a run from an empty build
+folder. The detailed-route script's comment on the pass count was corrected
+after the run, with its commands unchanged. Since then the ECO stage writes the final database before it
+extracts it, because extraction dropped the routed wires' patches from run
+20's final database (a note of sign-off's routing check).
 
 The table gives each target of the specification against what was measured,
 and the run that measured it.
@@ -109,8 +115,10 @@ Closed at the commit of this README:
   pass in sign-off.
 
 Open:
-- Not signed off. Run 20's first full sign-off run had not finished at
-  this commit, and no run has yet been made with `signoff/pending` in place.
+- Not signed off. No run with `signoff/pending` in place had finished at
+  this commit; the rtl check of the first run had not finished either.
+- `flow/eco.tcl` has not repaired anything yet (run 20 used `ECO=0`), and
+  its extraction fix has not run.
 - Static IR drop of 10.1% and 10.2% at the descriptor macros (limit 3%):
   the macro grid reaches them only through M5 stripes.
 - Slew: the scan enable tree, held by case analysis in the functional SDC,
@@ -130,7 +138,7 @@ Open:
   the room check and the charge broadcast into `at_limit`, with an OR5x1
   driving a long wire (229 ps) and weak buffers on the charge fanout. The
   timing ECO stage (`flow/eco.tcl`, repair at both corners, incremental
-  route) has not run, since the router would take up every routing
+  route) has not repaired, since the router would take up every routing
   violation again.
 - Clock-gate enables from `wr_valid` (`u_write_port.u_head_gate`) missed by
   94.5 ps in run 18 and are not yet addressed.
