@@ -259,3 +259,18 @@ wires (the ECO stage) to show whether it needs an RTL change, and the write
 port's head-register gate, whose enable comes from ``wr_valid`` (-94.5 ps in
 run 18) and whose registers are clocked 67 ps late at the port, must be
 settled. RTL freeze is therefore not declared in this pass.
+
+State of the sign-off runs
+==========================
+
+The first run's routing check failed on the rule violations of the three
+passes (3 of 49 items passed, in 70 minutes) and noted that no wire has a
+patch, because the ECO stage had written the final database after
+extracting it; that stage now extracts in a session of its own. The first
+run's ``rtl`` check, a proof of the final netlist against the RTL after
+equivalence had passed, was still running after two hours when this record
+was last committed, so that run gave no verdict line, and its ``--record``
+has not written ``runs/signoff.csv``. A second full run on the same layout,
+with ``signoff/pending`` and the corrected configuration, passed structure
+and crossings and every check that the first run passed, and was also in
+its ``rtl`` check. Neither verdict is known here.
