@@ -33,7 +33,7 @@ a full `signoff run signoff/mcb.toml --record` in both modes (`func` and
 | nothing to judge | antenna (the kit has no antenna rules), rebuilt, frozen |
 | fail, configuration (corrected since) | structure: the 15 reserved header inputs `wr_header[31:17]` were not listed under `[[allow]]`; crossings: the register-port entry named the RTL's request registers, which synthesis names after the outputs that they drive, and a shift-mode reset entry matched nothing |
 | fail, layout | routing and lvs (the 30,644 routing violations; 1,439 shorts; 12 M2 shapes missing from the GDS), drc (the same), electrical (11,851 pins over the 0.32 ns slew limit, worst 3.1 ns on the scan enable tree; 5 pins over their capacitance limit), slack (setup -362.6 ps at SS, hold -96.2 ps at FF, shift-mode hold -129.0 ps at FF), clocks (port-register skew 67 ps against 47, clock slew 153.8 ps at TT against 60), ir (10.1% on VDD and 10.2% on VSS at the descriptor macros, limit 3%) |
-| not finished at this commit | rtl (its proof had run for over an hour), and after it levels, goals, faults and record |
+| not finished at this commit | rtl (its proof had run for two hours), and after it levels, goals, faults and record |
 
 Every failing layout item stands in `signoff/pending` with its figure and
 cause. That run started before the list existed, so its verdict can only be
