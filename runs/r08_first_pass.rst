@@ -266,11 +266,21 @@ State of the sign-off runs
 The first run's routing check failed on the rule violations of the three
 passes (3 of 49 items passed, in 70 minutes) and noted that no wire has a
 patch, because the ECO stage had written the final database after
-extracting it; that stage now extracts in a session of its own. The first
-run's ``rtl`` check, a proof of the final netlist against the RTL after
-equivalence had passed, was still running after two hours when this record
-was last committed, so that run gave no verdict line, and its ``--record``
-has not written ``runs/signoff.csv``. A second full run on the same layout,
-with ``signoff/pending`` and the corrected configuration, passed structure
-and crossings and every check that the first run passed, and was also in
-its ``rtl`` check. Neither verdict is known here.
+extracting it; that stage now extracts in a session of its own. Its ``rtl``
+check ended after about two and a half hours::
+
+   fail outputs: 12 of 1095 outputs differ from the RTL: rd0_priority[0], rd0_priority[1], ...
+   fail registers: 3767 of 9848 registers' next states differ from the RTL: u_crossbar.ahead_readers[1][0], ...
+   note: 487 registers of the RTL have no partner: u_reader[2].u_output_reader.head[4][8], ...
+   PASS  goals        4 of 4 items passed
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL mcb (not signed off): 18 passed; failed: rtl, structure, crossings, routing, ir, drc, lvs, slack, clocks, electrical
+
+Equivalence of the final netlist to the synthesized one and the bench on
+both netlists pass, so the ``rtl`` differences lie between the RTL and the
+synthesized netlist as that check pairs them; their cause is not yet found
+and stands in ``signoff/pending``. ``runs/signoff.csv`` holds the run's 19
+figures. A second full run on the same layout, with ``signoff/pending`` and
+the corrected configuration, passed structure and crossings and every check
+that the first run passed up to its own ``rtl`` check, which had not ended
+when the session closed; its verdict is not known.

@@ -33,10 +33,14 @@ a full `signoff run signoff/mcb.toml --record` in both modes (`func` and
 | nothing to judge | antenna (the kit has no antenna rules), rebuilt, frozen |
 | fail, configuration (corrected since) | structure: the 15 reserved header inputs `wr_header[31:17]` were not listed under `[[allow]]`; crossings: the register-port entry named the RTL's request registers, which synthesis names after the outputs that they drive, and a shift-mode reset entry matched nothing |
 | fail, layout | routing and lvs (the 30,644 routing violations; 1,439 shorts; 12 M2 shapes missing from the GDS), drc (the same), electrical (11,851 pins over the 0.32 ns slew limit, worst 3.1 ns on the scan enable tree; 5 pins over their capacitance limit), slack (setup -362.6 ps at SS, hold -96.2 ps at FF, shift-mode hold -129.0 ps at FF), clocks (port-register skew 67 ps against 47, clock slew 153.8 ps at TT against 60), ir (10.1% on VDD and 10.2% on VSS at the descriptor macros, limit 3%) |
-| not finished at this commit | rtl (its proof had run for two hours), and after it levels, goals, faults and record |
+| fail, not yet explained | rtl: the proof and random cycles against the RTL find 12 outputs (`rdN_priority`) and 3,767 register next states differing, with 487 RTL registers left without a partner, while equiv (final against synthesized netlist) and gatesim pass |
+| pass, late | goals (4 of 4); levels, faults and record had nothing to judge, and the run wrote 19 figures to `runs/signoff.csv` |
 
-Every failing layout item stands in `signoff/pending` with its figure and
-cause. That run started before the list existed, so its verdict can only be
+The run's last line is `SIGNOFF FAIL mcb (not signed off): 18 passed;
+failed: rtl, structure, crossings, routing, ir, drc, lvs, slack, clocks,
+electrical` (2 hours 27 minutes). Every failing item except the two
+configuration faults stands in `signoff/pending` with its figure and cause.
+That run started before the list existed, so its verdict could only be
 FAIL. A second full run on the same layout, with the list and the corrected
 configuration, was under way at this commit (structure and crossings pass in
 it); its verdict is not known here. RTL freeze has **not** been declared
