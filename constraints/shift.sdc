@@ -89,3 +89,13 @@ set_max_delay 10000 -ignore_clock_latency -from $functional_inputs
 
 # The tester masks the functional outputs while the chains shift
 set_max_delay 10000 -ignore_clock_latency -to $functional_outputs
+
+# ------------------------------------------------------------------------------
+# Functional inputs of the scan flip-flops
+# ------------------------------------------------------------------------------
+# With scan_en high every scan flip-flop takes SI. The kit's hold checks on D
+# are conditioned on SE low, so the timer falls back on the cell's default
+# arc, which guards no bit that the chains shift. Those checks are dropped in
+# this mode alone, and D keeps its setup bound.
+set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
+set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "name == D"]

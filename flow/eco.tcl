@@ -16,6 +16,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/../constraints/func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The repair sees the scan enable free, so that its nets get slew repair and
+# the scan inputs hold repair. Sign-off's modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+
 set block [ord::get_db_block]
 file mkdir $build/eco
 
@@ -98,6 +102,58 @@ set pins_before [net_pins]
 
 global_route -start_incremental
 
+# ------------------------------------------------------------------------------
+# Clock branch drivers
+# ------------------------------------------------------------------------------
+# The branch drivers of the scheduled groups and of the balanced early leaves
+# were BUFx4, and up to 30 registers on one of them saw 154 ps of clock slew at
+# TT (limit 60, run 20). Each is upsized by its load.
+set upsized 0
+foreach inst [$block getInsts] {
+    if {![string match *_drive_* [$inst getName]]} continue
+    set loads [llength [[[$inst findITerm Y] getNet] getITerms]]
+    if {$loads > 16} {
+        set master BUFx16f_ASAP7_75t_SL
+    } elseif {$loads > 6} {
+        set master BUFx12f_ASAP7_75t_SL
+    } else {
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr upsized
+}
+puts "eco: $upsized clock branch drivers upsized"
+
+# A leaf whose registers still see more than 80 ps at the slow corner, about
+# 60 ps at TT, gets the next larger driver.
+set larger [dict create \
+    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
+    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL]
+set slow_leaves [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 80.0} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver ne ""} {
+        dict set slow_leaves [get_full_name [get_cells -of_objects $driver]] 1
+    }
+}
+set upsized 0
+foreach name [dict keys $slow_leaves] {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set current [[$inst getMaster] getName]
+    if {[dict exists $larger $current]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $larger $current]]
+        incr upsized
+    }
+}
+puts "eco: [dict size $slow_leaves] clock leaves over 80 ps at the slow corner, $upsized drivers upsized"
+
+# ------------------------------------------------------------------------------
+# Electrical repair
+# ------------------------------------------------------------------------------
+repair_design
+
 # Setup first, then hold with a margin for the fast corner. The branch
 # buffers of the scheduled groups lie on clock nets, which the repair leaves
 # alone.
@@ -169,9 +225,11 @@ global_connect
 # ------------------------------------------------------------------------------
 # Detailed route of the changed nets
 # ------------------------------------------------------------------------------
+set_thread_count 12
 detailed_route \
-    -droute_end_iter 20 \
+    -droute_end_iter 30 \
     -output_drc $build/eco/route_drc.rpt \
+    -drc_report_iter_step 1 \
     -verbose 1
 
 file mkdir $build/final
