@@ -59,13 +59,15 @@ detailed_placement -max_displacement {40 60}
 # Without a layout view for the tree builder's dummy load cell (CTS-0118), the
 # leaves are balanced by the buffers alone. Clusters of 30 sinks within 80 um
 # and BUFx16f took the mean register arrival of one trial from 422.7 to
-# 381.8 ps at placement estimates.
+# 381.8 ps at placement estimates, but leaves of 21 to 31 registers then saw
+# more than the 60 ps clock slew allowed at TT on routed wires (run 20), so
+# the clusters are smaller.
 clock_tree_synthesis \
     -root_buf BUFx24_ASAP7_75t_SL \
     -buf_list {BUFx16f_ASAP7_75t_SL} \
     -sink_clustering_enable \
-    -sink_clustering_size 30 \
-    -sink_clustering_max_diameter 80 \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 60 \
     -dont_use_dummy_load \
     -repair_clock_nets
 

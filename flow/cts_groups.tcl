@@ -202,8 +202,18 @@ estimate_parasitics -placement
 # those members alone, and delay stages ahead of it until the members arrive
 # at their offset from the nominal arrival. The stage count of every branch
 # is found from the delay of one stage, then corrected once.
-set drive_cell BUFx4_ASAP7_75t_SL
 set stage_cell BUFx2_ASAP7_75t_R
+
+# A BUFx4 on 30 registers gave 154 ps of clock slew at TT (limit 60, run 20),
+# so each branch driver is sized by its load.
+proc drive_cell {loads} {
+    if {$loads > 16} {
+        return BUFx16f_ASAP7_75t_SL
+    } elseif {$loads > 6} {
+        return BUFx12f_ASAP7_75t_SL
+    }
+    return BUFx4_ASAP7_75t_SL
+}
 
 proc branch_loads {pins} {
     set loads {}
@@ -248,7 +258,7 @@ dict for {net pins} [branch_loads $nominal_pins] {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set shift [expr {min($desired - $mean, $latest - 30.0 - [tcl::mathfunc::max {*}$arrivals])}]
     if {$shift < 13.0} continue
-    set head [get_full_name [insert_buffer -buffer_cell $drive_cell -net $net \
+    set head [get_full_name [insert_buffer -buffer_cell [drive_cell [llength $pins]] -net $net \
         -load_pins [get_pins $pins] -buffer_name balance_drive_$branch \
         -net_name balance_clk_$branch]]
     lappend balance_heads [list $head $pins [expr {$mean + $shift}]]
@@ -270,7 +280,7 @@ dict for {group offset} $group_offset {
         if {$offset == 0 && ([string match macro_clk_* $net] ||
                              [mean_arrival $pins] >= $nominal - 15.0)} continue
         # The resolver appends a number to the names that it is given.
-        set head [get_full_name [insert_buffer -buffer_cell $drive_cell -net $net \
+        set head [get_full_name [insert_buffer -buffer_cell [drive_cell [llength $pins]] -net $net \
             -load_pins [get_pins $pins] -buffer_name ${group}_drive_$branch \
             -net_name ${group}_clk_$branch]]
         dict set branches $head [list $group $offset $pins]

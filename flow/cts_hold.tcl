@@ -8,6 +8,9 @@ source $::env(FLOW_DIR)/corners.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/../constraints/func.sdc
+# Repair sees the scan enable free, so that its nets get slew repair and the
+# scan inputs hold repair. Sign-off's modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement

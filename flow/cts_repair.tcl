@@ -14,6 +14,9 @@ set_wire_rc -clock -layer M5
 # is read in a session of its own after the tree.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/../constraints/func.sdc
+# Repair sees the scan enable free, so that its nets get slew repair and the
+# scan inputs hold repair. Sign-off's modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement

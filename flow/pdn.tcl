@@ -43,7 +43,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grids
 # ------------------------------------------------------------------------------
 # The macros' supply pins are M4 bars across their width. M5 straps cross them
-# and join the core's M6 straps.
+# and join the core's M6 straps, and a via stack joins each M5 strap to every
+# M8 strap of its net that passes over the macro. Without the stacks a macro's
+# current reached M8 only along M6 to the core's M5 straps beyond the macro
+# row, and the descriptor column dropped 10 % (run 20).
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
 
@@ -51,6 +54,7 @@ add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -
 
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
 

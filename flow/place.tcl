@@ -7,6 +7,9 @@ read_db $build/global/mcb_global.odb
 source $::env(FLOW_DIR)/libraries.tcl
 
 read_sdc $::env(FLOW_DIR)/../constraints/func.sdc
+# Repair sees the scan enable free, so that its nets get slew repair and the
+# scan inputs hold repair. Sign-off's modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
