@@ -34,12 +34,14 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
-# The router takes an end iteration of 2 as three passes (0 to 2). Each pass
-# over the whole block took 40 to 50 minutes in runs 19 and 20, so twenty
-# could not end in a working day. The violations that remain are reported
-# by sign-off's routing check, and a report is written after each pass.
+# The first three passes (0 to 2) rip up and route every net, 40 to 50
+# minutes each on this block (runs 19 and 20); the later passes work only
+# around the violations. A second session on the routed database cannot
+# start at those later passes, since the router then leaves every routed net
+# alone for three passes of about 25 minutes each (run 21), so the stage runs
+# them all at once.
 detailed_route \
-    -droute_end_iter 2 \
+    -droute_end_iter 20 \
     -output_drc $build/droute/route_drc.rpt \
     -output_maze $build/droute/maze.log \
     -drc_report_iter_step 1 \
