@@ -16,10 +16,6 @@ export VERILOG_FILES     := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
 export SDC_FILE           = $(PROJECT_ROOT)/constraints/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
-# Register arrays become flip-flops before synth can widen them, so the
-# registers keep their RTL names.
-export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/canonicalize.tcl
-
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
