@@ -240,14 +240,22 @@ doc/layout_routed.png: $(BUILD)/final/mcb_final.odb scripts/layout_dump.tcl scri
 # database, or on CHECK_DB when it is given.
 CHECK_DB ?= $(BUILD)/final/mcb_final.odb
 
-.PHONY: checks check-scan check-xprop check-cells check-scan-order clock_report signoff
+.PHONY: checks check-scan check-xprop check-cells check-scan-order check-scan-mux clock_report signoff
 
-checks: check-scan check-xprop check-cells check-scan-order
+checks: check-scan check-xprop check-cells check-scan-order check-scan-mux
 
 # The scan_order stage changes only scan inputs and their buffers.
 check-scan-order: $(BUILD)/cts/mcb_cts.odb $(BUILD)/cts/mcb_cts_scan.odb
 	BEFORE=$(BUILD)/cts/mcb_cts.odb AFTER=$(BUILD)/cts/mcb_cts_scan.odb \
 	    $(OPENROAD) scripts/check_scan_order.tcl
+
+# Shift mode drops the hold checks on D of the scan flip-flops, which holds
+# only while every SDFH view ignores D with SE high.
+SEQ_LIBS := $(foreach vt,L R SL,$(foreach corner,SS TT FF, \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+
+check-scan-mux:
+	$(PYTHON) scripts/check_scan_mux.py $(SEQ_LIBS)
 
 check-scan: $(CHECK_DB)
 	scripts/scan_shift/run.sh $(CHECK_DB)
@@ -281,7 +289,7 @@ signoff: gds
 # The bench, coverage and mutants on the RTL, then the flow through global
 # placement with the floorplan check and the early sign-off run on its
 # database.
-ci-function:
+ci-function: check-scan-mux
 	signoff run signoff/mcb.toml --only lock,design,bench,coverage,mutants \
 	    -j 8 --out build/signoff/ci-function
 

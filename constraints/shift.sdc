@@ -96,6 +96,7 @@ set_max_delay 10000 -ignore_clock_latency -to $functional_outputs
 # With scan_en high every scan flip-flop takes SI. The kit's hold checks on D
 # are conditioned on SE low, so the timer falls back on the cell's default
 # arc, which guards no bit that the chains shift. Those checks are dropped in
-# this mode alone, and D keeps its setup bound.
+# this mode alone, and D keeps its setup bound. That every SDFH view ignores D
+# with SE high is proved by make check-scan-mux.
 set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
 set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "name == D"]
