@@ -331,3 +331,28 @@ On run 18, with the stage of commit 3063d31, it passed::
 
 It does not prove the scan paths themselves; the chain trace and the shift
 simulation do that.
+
+=================
+11 Scan Mux Proof
+=================
+
+Shift mode drops the hold checks on D of the scan flip-flops (the shift-mode
+constraints), because with SE high the scan mux takes SI and D reaches no
+shifted bit. ``scripts/check_scan_mux.py`` (``make check-scan-mux``, also in
+CI) proves this for every SDFH cell in the kit's sequential Liberty views of
+the three flavours and the three corners. It reads each cell's ``ff`` group
+and enumerates its next state over D, SI and SE. With SE high the next state
+must not depend on D, and with SE low it must follow D. It fails when a view
+holds no SDFH cell or a cell has no next state.
+
+On the kit's 36 SDFH views it passes::
+
+   scan mux check: 36 SDFH cells, 0 failures
+
+On ``tests/cases/scan_mux_swapped.lib``, a cell with the select inverted, it
+fails::
+
+   FAIL tests/cases/scan_mux_swapped.lib: SDFHx1_SWAPPED: SE=1, SI=0: next state depends on D
+   FAIL tests/cases/scan_mux_swapped.lib: SDFHx1_SWAPPED: SE=0, SI=0: next state ignores D
+   FAIL tests/cases/scan_mux_swapped.lib: SDFHx1_SWAPPED: SE=0, SI=1: next state ignores D
+   scan mux check: 1 SDFH cells, 3 failures

@@ -625,6 +625,26 @@ is 304.128 µm by 138.24 µm, 5,632 sites by 512 rows, at 51.9% utilization,
 inside a die margin of 2.16 µm. Coordinates below are in µm from the
 south-west corner of the core.
 
+The outline is fixed at RTL freeze with the RTL of d637cfd, whose synthesis
+(run 20) gives the areas below. The same core then holds 52.8%, so the
+outline stands unchanged.
+
+======================================  ===========  ===========
+Item at RTL freeze                      Count        Area (µm²)
+======================================  ===========  ===========
+Macros, as above                        8            12,296
+Standard cells as synthesized           74,033       9,145
+Scan flip-flops over plain ones         10,230       747
+Total                                                22,188
+======================================  ===========  ===========
+
+======================  ==================  ===========
+Outline                 Width x height      Area (µm²)
+======================  ==================  ===========
+Die                     308.448 x 142.560   43,972.3
+Core                    304.128 x 138.240   42,042.7
+======================  ==================  ===========
+
 8.2 Macro placement
 ===================
 

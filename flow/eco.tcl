@@ -217,7 +217,11 @@ dict for {name net} $dirty {
 }
 puts "eco: $changed_cells cells new, resized or moved; wires of $destroyed nets removed"
 
-global_route -end_incremental
+# The block's global route ended with overflow left (run 20: 249), so the
+# incremental route may not clear it either. With the default 50 passes it
+# ran for over half an hour, so it takes five and leaves the rest to the
+# detailed router.
+global_route -end_incremental -congestion_iterations 5 -allow_congestion
 
 filler_placement {DECAP* FILLER*}
 global_connect

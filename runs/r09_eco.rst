@@ -1,0 +1,96 @@
+===================================================================
+Run r09: the timing ECO on the routed block
+===================================================================
+
+This record covers runs 21 and 22 of ``runs/runs.rst``. Both start from run
+20's detailed route (three passes, 30,644 violations, record r08). Run 21
+continued the router on that database and was stopped. Run 22 is the ECO
+stage (``flow/eco.tcl``, ``ECO=1``) on the same database, which repairs
+slew, setup and hold, sizes the clock branch drivers, and routes the changed
+nets together with the old violations.
+
+Run 21: more passes of the router
+=================================
+
+The router takes a database that already holds wires as an incremental
+route. Its first three passes then leave every routed net alone, so a
+second session cannot start at the violation passes. Pass 0 of run 21
+re-read the layout and found the violations of run 20 again::
+
+   [INFO DRT-0199]   Number of violations = 30341.
+   [INFO DRT-0267] cpu time = 04:15:07, elapsed time = 00:24:52, memory = 37414.64 (MB), peak = 41162.41 (MB)
+
+Pass 1 had changed nothing after 60% of its work (13 minutes), so the run
+was stopped. Each routing session on this database costs about 75 minutes
+before its first violation pass, so the ECO's own detailed route now runs
+up to 30 passes and takes up run 20's violations with the changed nets,
+in one session.
+
+Causes found on run 20's sign-off reports
+=========================================
+
+Clock slew. Of the 1,888 clock pins over the 60 ps limit at TT, 1,850 hang
+on the BUFx4 branch drivers that the group stage inserts (``balance_drive``,
+``sram_bank_drive`` and ``accounting_drive``), with up to 30 registers
+each. Upsizing those drivers by their load (BUFx16f above 16 loads, BUFx12f
+above 6) on run 20's database, with sign-off's TT parasitics, left 123 pins
+over and moved the group offsets by less than 7 ps at TT.
+
+Port-register skew. The late port registers are the write port's head
+registers. Their clock passes a tree net of the head gate with a long wire
+(72 ps of wire delay, 238 ps of slew at TT) and then a balance branch::
+
+   clkbuf_1_1_0_u_write_port.head_clock/Y   BUFx16f, 8 loads       1148.0
+   clkbuf_leaf_3_u_write_port.head_clock/A  slew 238.2, wire 72.0  1219.9
+   balance_drive_16019611/Y                 BUFx4, 20 loads        1269.0
+   u_write_port.head_data[213]/CLK                                 1271.8
+
+Upsizing the branch driver gains about 10 ps, not the 20 ps that the
+registers need, so the port skew waits for the next tree (smaller leaf
+clusters and sized branch drivers, committed for the next run).
+
+Shift-mode hold. Of the 922 hold misses in shift mode at FF, most end on D
+of a scan flip-flop (skid to head registers 115, register port to
+statistics counters 159, cell store to descriptor store 70, pause capture to
+first synchronizer stage 55). The kit's SDFH views condition their hold
+checks on D on SE low, and with SE held high the timer falls back on the
+cells' unconditioned default arc. With scan_en high the scan mux takes SI,
+so those checks guard no shifted bit. Shift mode now drops the hold checks
+on D of the scan flip-flops (``constraints/shift.sdc``), and ``make
+check-scan-mux`` proves, from each of the 36 SDFH views, that the next
+state ignores D with SE high. The proof fails on a cell with an inverted
+select (``tests/cases/scan_mux_swapped.lib``). Sign-off's exceptions,
+constrained and sdc checks pass with the exception (``signoff run
+--only exceptions,constrained,sdc`` on run 20), and shift-mode hold at FF
+falls to 459 misses, all on SI, worst -96.2 ps, as in functional mode.
+
+The ``rtl`` check. A simulation of the RTL against the synthesized netlist,
+cycle by cycle from reset with random write, pause and register traffic
+(8 seeds of 5,000 cycles, all 1,113 output bits compared every cycle), found
+no output differing. The check pairs registers by name, and the memory pass
+of synthesis packs the entries of unpacked register arrays that are written
+together into wide words named after the word index. The netlist's
+``u_crossbar.ahead_readers[1][0]`` holds the RTL's ``ahead_readers[4][0]``,
+so the 89 registers that the check calls different are mispaired, and the
+registers that depend on them (among them ``rdN_priority`` through
+``copy_list``) could not be proved. Mapping the arrays before synthesis,
+without widening (``memory -nordff -nowiden``), keeps the RTL's names for
+467 of the 487 unpartnered registers and gives 72,133 cells (74,033 before).
+The change is committed for the next synthesis, and the check has not been
+run on it. The harness was a throw-away build and is not kept.
+
+IR drop. The macro grid joined the macros' M4 supply bars to M5 straps and
+those to the core's M6 straps, but no via stack went from the macro straps
+to the M8 straps above them, so the current of the descriptor column
+reached M8 only beyond the macro row. The project's own static analysis
+(OpenROAD's ``analyze_power_grid`` with sign-off's 14 source points per net
+and the macros' full-rate power) reads the old grid within a point of
+sign-off's figure (10.8% and 11.2% against 10.1% and 10.2%). With a via
+stack from every macro M5 strap to each M8 strap of its net above it, and
+M9 straps widened from 1.6 to 2.2 um, the same method read 5.4% on VDD and
+5.5% on VSS, still over the 3% limit. With the stacks in and M8 and M9 taken
+as ideal, the descriptor banks drop only 8 to 9 mV, so the rest lies in the
+M8 and M9 mesh between the source points. Only the stacks are committed for
+the next run: the wider M9 has not been checked against the rule deck, and
+the stacks alone were not measured. The stacks cut about 30% of the M6
+tracks over the macros and have not been routed.
