@@ -2,12 +2,14 @@
 Run r09: the timing ECO on the routed block
 ===================================================================
 
-This record covers runs 21 and 22 of ``runs/runs.rst``. Both start from run
-20's detailed route (three passes, 30,644 violations, record r08). Run 21
-continued the router on that database and was stopped. Run 22 is the ECO
-stage (``flow/eco.tcl``, ``ECO=1``) on the same database, which repairs
-slew, setup and hold, sizes the clock branch drivers, and routes the changed
-nets together with the old violations.
+This record covers runs 21 and 22 of ``runs/runs.rst``, which both start
+from run 20's detailed route (three passes, 30,644 violations, record r08),
+and run 23, the next full flow. Run 21 continued the router on run 20's
+database and was stopped. Run 22 is the ECO stage (``flow/eco.tcl``,
+``ECO=1``) on the same database, which repairs slew, setup and hold, sizes
+the clock branch drivers, and routes the changed nets together with the old
+violations. It was stopped in its incremental global route, so that the
+sign-off run of run 20 could finish in the session.
 
 Run 21: more passes of the router
 =================================
@@ -94,3 +96,42 @@ M8 and M9 mesh between the source points. Only the stacks are committed for
 the next run: the wider M9 has not been checked against the rule deck, and
 the stacks alone were not measured. The stacks cut about 30% of the M6
 tracks over the macros and have not been routed.
+
+Run 22: the ECO stage
+=====================
+
+The stage extracted run 20's routed database in a session of its own
+(3 minutes) and repaired it at SS and FF with the scan enable free::
+
+   eco: timing before
+   worst slack max -362.55
+   worst slack min -96.23
+   eco: 281 clock branch drivers upsized
+   eco: 12 clock leaves over 80 ps at the slow corner, 11 drivers upsized
+   [INFO RSZ-0034] Found 727 slew violations.
+   [INFO RSZ-0038] Inserted 1035 buffers in 732 nets.
+   final |  0 | 4563 |  0 | 29 | 458 | +0.1% | -112.839 | -28809.7 | -8994.5 | 372 | u_accounting.xoff_change[35]/D
+   final |  0 |   41 |  0 |    | +1.6% | -43.106 | -281.526 | u_cell_store.bank[0].entry[1].cell_wreg_tag[1]/SI
+   eco: 10949 cells new, resized or moved; wires of 15189 nets removed
+
+Setup repair took the worst slack from -375.7 to -112.8 ps (4,563 cells
+resized, 3,884 of them to a faster flavour), and hold repair from -97.3 to
+-43.1 ps with 41 buffers. These figures rest on the resizer's own estimate
+for every changed net, since it found no parasitics for them (EST-0027), and
+were not confirmed by extraction.
+
+The incremental global route of the 15,189 changed nets did not end. With
+the router's default of 50 congestion passes it was stopped after 29
+minutes; with five passes and congestion allowed it was still in its maze
+routing after 16 minutes, on one thread. Together with the 75 minutes that
+the detailed router spends on a routed database before its violation
+passes (run 21), the ECO could not have ended in time for a sign-off run in
+the same session, so it was stopped and run 20's routed database went to
+sign-off as it was (``make signoff ECO=0``).
+
+What the ECO showed for the next run: the repairs belong before detailed
+routing, where they cost no incremental route. The scan enable is now left
+free in the repair stages, the branch drivers are sized by load when they
+are inserted, the leaf clusters are smaller, and detailed routing runs its
+violation passes in the same session (commits on the branch of the next run,
+merged after this record).

@@ -9,37 +9,42 @@ decided something are in this folder.
 
 .. table:: Runs
 
-   ====  =========  ==================  ==========  =========  ======  =========  =====  ============  =========
-   Run   RTL        Stage reached       WNS (ps)    TNS (ns)   Hold    Overflow   DRC    Cell area     Record
-                                                                                         (um2)
-   ====  =========  ==================  ==========  =========  ======  =========  =====  ============  =========
-   1     87437e4    synthesis, L = 4    -           -          -       -          -      12,991        r01
-   2     (a)        synthesis, L = 3    -           -          -       -          -      10,728        r01
-   3     (a)        synthesis, L = 2    -           -          -       -          -      8,844         r01
-   4     ef99cf5    synthesis, L = 2    -           -          -       -          -      8,790         r03
-   5     ef99cf5    global placement    -216        -259.2     -       0.099      -      13,668        r03
-   6     7ee4b18    placement, failed   -66.6       -45.4      -       -          -      -             r04
-   7     7ee4b18    placement           -45.1       -13.8      -78.9   -          -      23,196        r04
-   8     7ee4b18    clock tree          -216.1      -186.2     -       -          -      -             r05
-   9     593922f    placement           -10.8       -0.06      -79.0   -          -      23,394        r05
-   10    593922f    clock tree, repair  -12.9       -0.08      -9.0    -          -      25,386        r05, r06
-   11    593922f    global route        -           -          -       not clear  -      25,386        r06
-   12    593922f    global route        -407.1      -91.9      -206.5  11,805     -      25,386        r06
-   13    593922f    short global route  -           -          -       12,132     -      23,394        r07
-   14    593922f    global placement    -           -          -       -          -      -             r07
-   15    593922f    short global route  -12.7       -0.03      -79.2   6,935      -      23,449        r07
-   16    593922f    short global route  -41.2       -0.40      -78.4   279        -      23,507        r07
-   17    593922f    placement           -129.3      -8.9       -78.4   -          -      23,671        r07
-   17    593922f    global route        -422.7      -122.7     -66.1   2,491      -      24,579        r07
-   18    593922f    clock tree, repair  -114.1      -3.8       -54.7   -          -      24,551        r07
-   18    593922f    global route        -404.2      -190.8     -51.7   2,519      -      24,551        r07
-   19    593922f    detailed route,     -           -          -       2,519      -      24,551        r08
+   ====  =========  ==================  ==========  =========  ======  =========  ======  ============  =========
+   Run   RTL        Stage reached       WNS (ps)    TNS (ns)   Hold    Overflow   DRC     Cell area     Record
+                                                                                          (um2)
+   ====  =========  ==================  ==========  =========  ======  =========  ======  ============  =========
+   1     87437e4    synthesis, L = 4    -           -          -       -          -       12,991        r01
+   2     (a)        synthesis, L = 3    -           -          -       -          -       10,728        r01
+   3     (a)        synthesis, L = 2    -           -          -       -          -       8,844         r01
+   4     ef99cf5    synthesis, L = 2    -           -          -       -          -       8,790         r03
+   5     ef99cf5    global placement    -216        -259.2     -       0.099      -       13,668        r03
+   6     7ee4b18    placement, failed   -66.6       -45.4      -       -          -       -             r04
+   7     7ee4b18    placement           -45.1       -13.8      -78.9   -          -       23,196        r04
+   8     7ee4b18    clock tree          -216.1      -186.2     -       -          -       -             r05
+   9     593922f    placement           -10.8       -0.06      -79.0   -          -       23,394        r05
+   10    593922f    clock tree, repair  -12.9       -0.08      -9.0    -          -       25,386        r05, r06
+   11    593922f    global route        -           -          -       not clear  -       25,386        r06
+   12    593922f    global route        -407.1      -91.9      -206.5  11,805     -       25,386        r06
+   13    593922f    short global route  -           -          -       12,132     -       23,394        r07
+   14    593922f    global placement    -           -          -       -          -       -             r07
+   15    593922f    short global route  -12.7       -0.03      -79.2   6,935      -       23,449        r07
+   16    593922f    short global route  -41.2       -0.40      -78.4   279        -       23,507        r07
+   17    593922f    placement           -129.3      -8.9       -78.4   -          -       23,671        r07
+   17    593922f    global route        -422.7      -122.7     -66.1   2,491      -       24,579        r07
+   18    593922f    clock tree, repair  -114.1      -3.8       -54.7   -          -       24,551        r07
+   18    593922f    global route        -404.2      -190.8     -51.7   2,519      -       24,551        r07
+   19    593922f    detailed route,     -           -          -       2,519      -       24,551        r08
                     stopped
-   20    d637cfd    synthesis           -           -          -       -          -      21,441        r08
-   20    d637cfd    placement           -109.7      -12.7      -79.4   -          -      23,724        r08
-   20    d637cfd    clock tree, repair  -110.1      -4.2       +12.8   -          -      24,577        r08
-   20    d637cfd    global route        -201.9      -40.7      -34.8   249        -      24,577        r08
-   ====  =========  ==================  ==========  =========  ======  =========  =====  ============  =========
+   20    d637cfd    synthesis           -           -          -       -          -       21,441        r08
+   20    d637cfd    placement           -109.7      -12.7      -79.4   -          -       23,724        r08
+   20    d637cfd    clock tree, repair  -110.1      -4.2       +12.8   -          -       24,577        r08
+   20    d637cfd    global route        -201.9      -40.7      -34.8   249        -       24,577        r08
+   20    d637cfd    detailed route,     -362.6      -154.5     -96.2   -          30,644  24,577        r08, r09
+                    three passes
+   21    d637cfd    detailed route,     -           -          -       -          30,341  24,577        r09
+                    stopped
+   22    d637cfd    ECO, stopped        -112.8      -9.0       -43.1   -          -       -             r09
+   ====  =========  ==================  ==========  =========  ======  =========  ======  ============  =========
 
 The cell area of a synthesis run is the standard cells alone. The area at
 global placement is the placer's own figure after scan, port buffers and its
@@ -65,4 +70,9 @@ connection, and its detailed route was stopped. Run 18 redid the stages from
 the group branches on, with the flow of commit 3063d31, from run 17's tree. Run 19 is the
 detailed route of run 18's global route, stopped twice in its first passes
 (r08). Run 20 is the flow from synthesis with the RTL of d637cfd and the
-flow of 725d8df and later.
+flow of 725d8df and later. The slack of its detailed route is the ECO
+stage's extracted report with ``ECO=0`` (hold at FF). Run 21 continued run
+20's detailed route in a second session and was stopped in its second pass,
+with the violations that its first pass found. Run 22 is the ECO stage on
+run 20's routed database, stopped in its incremental global route; its slack
+is the resizer's own after setup and hold repair, before any extraction.
