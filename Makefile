@@ -276,9 +276,10 @@ clock_report: $(BUILD)/final/mcb_final.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 # Every result from the checkout to GDS, the sign-off command and the
-# project's own checks. Each part runs even when an earlier one fails.
+# project's own checks. Each part runs even when an earlier one fails. The
+# run's figures go to runs/signoff.csv.
 signoff: gds
-	signoff run signoff/mcb.toml -j 8 --out build/signoff/mcb; status=$$?; \
+	signoff run signoff/mcb.toml -j 8 --record --out build/signoff/mcb; status=$$?; \
 	$(MAKE) --no-print-directory checks clock_report || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
