@@ -77,9 +77,10 @@ so the 89 registers that the check calls different are mispaired, and the
 registers that depend on them (among them ``rdN_priority`` through
 ``copy_list``) could not be proved. Mapping the arrays before synthesis,
 without widening (``memory -nordff -nowiden``), keeps the RTL's names for
-467 of the 487 unpartnered registers and gives 72,133 cells (74,033 before).
-The change is committed for the next synthesis, and the check has not been
-run on it. The harness was a throw-away build and is not kept.
+467 of the 487 unpartnered registers and gives 72,133 cells (74,033 before),
+but that netlist placed far worse (run 23, below), so the change was not
+kept, and the check has not been run on it. The harness was a throw-away
+build and is not kept.
 
 IR drop. The macro grid joined the macros' M4 supply bars to M5 straps and
 those to the core's M6 straps, but no via stack went from the macro straps
@@ -133,5 +134,32 @@ What the ECO showed for the next run: the repairs belong before detailed
 routing, where they cost no incremental route. The scan enable is now left
 free in the repair stages, the branch drivers are sized by load when they
 are inserted, the leaf clusters are smaller, and detailed routing runs its
-violation passes in the same session (commits on the branch of the next run,
-merged after this record).
+violation passes in the same session.
+
+Run 23: the next flow with register arrays mapped early
+=======================================================
+
+Run 23 took the flow of the next run (scan enable free in repair, smaller
+leaf clusters, branch drivers sized by load, macro grid stacked to M8, up to
+20 routing passes) with the register arrays mapped before synthesis, to
+placement. The netlist's unplaced timing equalled run 20's (-154.0 ps, TNS
+-17.30 ns, no wires), but placement did not::
+
+   =========================  ======================  ======================
+   Stage                      Run 20                  Run 23
+   =========================  ======================  ======================
+   synthesis, cells           74,033                  72,133
+   floorplan check            53.6%                   53.4%
+   electrical repair          356 nets, 683 buffers   1,480 nets, 3,242 buffers
+   start of setup repair      -736.8 ps / -219.0 ns   -835.0 ps / -447.8 ns
+   placement, WNS / TNS       -113.4 ps / -11.0 ns    -236.7 ps / -128.6 ns
+   =========================  ======================  ======================
+
+The worst paths are the increments of the statistics and occupancy counter
+arrays, an OR chain of eleven gates whose stages take 80 to 100 ps placed
+against 30 to 55 ps unplaced. The same placement stage with the scan enable
+held by case analysis started its setup repair from the same -835.0 ps
+(1,233 nets and 2,562 buffers of electrical repair), so the loss lies in the
+netlist's placement, not in the freed scan enable. The early mapping was
+dropped, and the next flow (run 24) restarts from run 20's synthesized
+netlist and floorplan with the other changes.
