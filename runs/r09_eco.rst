@@ -163,3 +163,12 @@ held by case analysis started its setup repair from the same -835.0 ps
 netlist's placement, not in the freed scan enable. The early mapping was
 dropped, and the next flow (run 24) restarts from run 20's synthesized
 netlist and floorplan with the other changes.
+
+Run 24: the next flow from run 20's netlist
+===========================================
+
+Run 24 is the flow of the next run from run 20's synthesized netlist and
+floorplan. Global placement repeated run 20's figure (-1,101.4 ps before
+repair). With the scan enable free, electrical repair buffered 552 nets with
+1,172 buffers (run 20: 356 and 683), and placement ended at -111.0 ps, TNS
+-12.7 ns (run 20: -109.7 ps, -12.7 ns), design area 23,882 um2.

@@ -44,6 +44,9 @@ decided something are in this folder.
    21    d637cfd    detailed route,     -           -          -       -          30,341  24,577        r09
                     stopped
    22    d637cfd    ECO, stopped        -112.8      -9.0       -43.1   -          -       -             r09
+   23    d637cfd    synthesis           -           -          -       -          -       21,347        r09
+   23    d637cfd    placement           -236.7      -128.6     -79.0   -          -       24,464        r09
+   24    d637cfd    placement           -111.0      -12.7      -78.7   -          -       23,882        r09
    ====  =========  ==================  ==========  =========  ======  =========  ======  ============  =========
 
 The cell area of a synthesis run is the standard cells alone. The area at
@@ -76,3 +79,6 @@ stage's extracted report with ``ECO=0`` (hold at FF). Run 21 continued run
 with the violations that its first pass found. Run 22 is the ECO stage on
 run 20's routed database, stopped in its incremental global route; its slack
 is the resizer's own after setup and hold repair, before any extraction.
+Run 23 is the flow of the next run with the register arrays mapped before
+synthesis, to placement. Run 24 is the same flow from run 20's synthesized
+netlist and floorplan.
