@@ -172,3 +172,38 @@ floorplan. Global placement repeated run 20's figure (-1,101.4 ps before
 repair). With the scan enable free, electrical repair buffered 552 nets with
 1,172 buffers (run 20: 356 and 683), and placement ended at -111.0 ps, TNS
 -12.7 ns (run 20: -109.7 ps, -12.7 ns), design area 23,882 um2.
+
+Sign-off of run 20 with the pending list
+========================================
+
+``make signoff ECO=0`` at d06d0be rewrote the final database from run 20's
+routed database with the router's patches, streamed the GDS and ran
+``signoff run signoff/mcb.toml -j 8 --record``. A first attempt, with the rows of
+run 20's first sign-off, failed LVS on a pending row under which nothing failed any more::
+
+   fail pending/gds/wires: nothing fails under the pending row mcb:lvs:gds/wires: remove the row
+
+The 12 M2 shapes that run 20's first sign-off found missing from the GDS were
+the router's patches, which that final database had lost in extraction.
+With the rows removed, the run gave::
+
+   PASS  lock, design, bench, coverage, mutants, gatesim, size, equiv,
+         structure, crossings, placement, macros, grid, power, corners,
+         parasitics, sdc, constrained, exceptions, goals (5 of 5)
+   OPEN  rtl 3 of 6, routing 3 of 39, ir 0 of 2, drc 3 of 21, lvs 6 of 7,
+         slack 33 of 42, clocks 17 of 22, electrical 1 of 13
+   SIGNOFF OPEN mcb (not signed off): 20 passed; open: rtl, routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The routing check now fails 36 of its 39 items, where the first run failed
+46 of 49 (the minimum-area markers came from the lost patches), and LVS 1,474
+shorts. Timing, clocks, electrical and IR read as in run 20's first sign-off
+run, except shift-mode hold, which now ends on scan inputs alone (-96.2 ps
+at FF, 459 endpoints). The project's own checks in the same run: scan shift,
+four-state reset, cell mix (hold buffers 4.42% of cell area, SLVT 17.6% of
+cells), scan order and scan mux pass; the clock report fails on insertion
+delay (472.9 ps) and skew (136.1 ps) and meets the three offsets.
+
+The checks and the clock report were run with ``make checks clock_report
+ECO=0`` on the same final database while the sign-off run finished, and
+``make signoff`` ran them again after it. The run took about 2 hours 27 minutes, nearly
+all of it in the ``rtl`` check (8,808 s).

@@ -8,9 +8,9 @@ mcb,bench_workload_start_ns,2014
 mcb,cell_area_um2,12159.9
 mcb,core_area_um2,42042.7
 mcb,die_area_um2,43972.3
-mcb,excepted_endpoints,2713
-mcb,exceptions,17
-mcb,hold_slack_ns,-0.129032
+mcb,excepted_endpoints,12915
+mcb,exceptions,18
+mcb,hold_slack_ns,-0.096233
 mcb,max_delays_ns,12.8235
 mcb,period_ns,0.94118
 mcb,power_mw,120.29
