@@ -207,3 +207,13 @@ The checks and the clock report were run with ``make checks clock_report
 ECO=0`` on the same final database while the sign-off run finished, and
 ``make signoff`` ran them again after it. The run took about 2 hours 27 minutes, nearly
 all of it in the ``rtl`` check (8,808 s).
+
+At the tree, the latest register outside the groups came at 377.1 ps and the
+spread of those registers was 61.7 ps at placement estimates (run 20: 405.2
+and 82.8 ps), with the groups at -1.1, +110.4 and +115.2 ps. After setup and
+hold repair the block read -105.8 ps (TNS -4.9 ns) and +13.7 ps. Global
+routing ended with an overflow of 296 (run 20: 249), of which M6 182 (run
+20: 117), the cost of the macro stacks on M6, and -188.1 ps setup (TNS
+-35.6 ns) and -98.3 ps hold on global-route parasitics (run 20: -201.9 ps,
+-40.7 ns, -34.8 ps). The hold figure is with the scan enable free and has
+not been analysed. Run 24's detailed route has not been started.

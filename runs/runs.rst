@@ -47,6 +47,8 @@ decided something are in this folder.
    23    d637cfd    synthesis           -           -          -       -          -       21,347        r09
    23    d637cfd    placement           -236.7      -128.6     -79.0   -          -       24,464        r09
    24    d637cfd    placement           -111.0      -12.7      -78.7   -          -       23,882        r09
+   24    d637cfd    clock tree, repair  -105.8      -4.9       +13.7   -          -       24,945        r09
+   24    d637cfd    global route        -188.1      -35.6      -98.3   296        -       24,945        r09
    ====  =========  ==================  ==========  =========  ======  =========  ======  ============  =========
 
 The cell area of a synthesis run is the standard cells alone. The area at

@@ -161,11 +161,13 @@ Open:
 - Review rows D3 to D6 change the plan and have not had an independent
   review.
 
-The next flow (run 24, at global routing at this commit, runs/r09) keeps run 20's netlist
+The next flow (run 24, runs/r09) keeps run 20's netlist
 and floorplan and changes the stages after them: a via stack from each
 macro M5 strap to M8, the scan enable free in every repair stage, leaf
 clusters of 20 sinks within 60 um, branch drivers sized by load, and up to
-20 detailed-routing passes in one session.
+20 detailed-routing passes in one session. It has reached global routing:
+overflow 296 (M6 182, against 117 in run 20, the cost of the macro stacks)
+and -188.1 ps setup on global-route parasitics (run 20: -201.9 ps).
 
 ## Tools
 
