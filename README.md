@@ -62,7 +62,8 @@ Run 20 is the flow from synthesis to three passes of detailed routing, with
 the RTL of d637cfd and the flow of 34ffdfb (record runs/r08). Its final
 database is its routed database, extracted and reported by the ECO stage
 with `ECO=0`, which writes it before extracting so that the router's patches
-stay. The sign-off run used the stage databases of the build cache, whose
+stay. `make signoff` exits non-zero on that run because the clock report
+fails (its own pending row). The sign-off run used the stage databases of the build cache, whose
 stamps matched the content of that commit's files; it was not a run from an
 empty build folder. The timing ECO (`flow/eco.tcl`, `ECO=1`) was run once
 on this layout and stopped in its incremental global route (run 22,
@@ -161,7 +162,7 @@ Open:
 - Review rows D3 to D6 change the plan and have not had an independent
   review.
 
-The next flow (run 24, runs/r09) keeps run 20's netlist
+The flow of this commit (run 24, runs/r09) keeps run 20's netlist
 and floorplan and changes the stages after them: a via stack from each
 macro M5 strap to M8, the scan enable free in every repair stage, leaf
 clusters of 20 sinks within 60 um, branch drivers sized by load, and up to
