@@ -194,6 +194,13 @@ D11   Run 32, the first detailed route of the edge      serious   The readback r
                                                                   reads changes in the cycle before its access,
                                                                   so an inverted enable on ``occupancy_value``
                                                                   is not caught.
+D12   Sign-off of run 32. The rtl check's optimizing    minor     The pointer carries the attribute                 synthesis of run 34's
+      read of the RTL had not ended after 110 minutes.            ``fsm_encoding = "none"``, so it stays a plain    inputs (same netlist,
+      State machine extraction took the round-robin               register. No function changes: the project's      byte for byte); bench,
+      pointer ``last_owner`` of the pause request                 synthesis already extracts no state machine       coverage; rtl check of
+      unit for a state machine with the 64 grant bits             (``-nofsm``) and gives the same netlist byte for  run 34's placed
+      as its inputs, and did not finish.                          byte. Cost: none.                                 netlist (passes, 465 s,
+                                                                                                                    where it had not ended)
 ====  ================================================  ========  ================================================  ========================
 
 Under uniform multicast the cost of D1 and D3 falls within the margin. Eight

@@ -37,8 +37,11 @@ module mcb_pause_request #(
   // The pointer is the owner of the last beat, and the mask of the owners
   // after it is decoded from that at the start of the cycle. It resets to
   // owner 63, so the first search starts at owner 0. The two lowest-set
-  // searches run side by side to keep them off one serial path.
-  logic [5:0]  last_owner;
+  // searches run side by side to keep them off one serial path. The pointer
+  // is a plain register, not a state machine to re-encode: with 64 grant
+  // bits as its inputs, state machine extraction in an optimizing read of
+  // this RTL had not ended after 110 minutes (row D12 of the design review).
+  (* fsm_encoding = "none" *) logic [5:0] last_owner;
   logic [63:0] after_last;
   logic [63:0] change_after;
   logic [63:0] grant_after;
