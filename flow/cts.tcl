@@ -263,11 +263,32 @@ proc root_buffer {port} {
 # ------------------------------------------------------------------------------
 # Gated trees
 # ------------------------------------------------------------------------------
-# A gate whose registers surround a macro stays where placement put it,
-# beside the logic of its enable and on the way from the clock pin. Moved to
-# the centre of its registers, such a gate stood at the head of a pin channel
-# and its tree ran north and back south.
-set row_width [expr {30 * $dbu}]
+# Each gate stands where the way from its clock pin through it to its
+# farthest register is shortest, counted in x plus y. Three places are
+# weighed: where placement put it, beside the logic of its enable; the mean
+# of its registers; and the point nearest where placement put it on a
+# shortest way from the pin to the registers' box, from which every register
+# is as far from the pin, through the gate, as it is directly. The first of
+# them within gate_slack of the shortest is taken. On run 34 the write
+# port's head gate stood at the north edge while its 345 registers lay round
+# (45, 41) um, and its latest register came at 385.6 ps, 120 ps after the
+# free-running tree's latest; the balance then brought every branch up to
+# it. Moved onto the way from the pin, its enable from wr_valid missed setup
+# by 153 ps, so the mean comes before that point when both are as short.
+# The cell-store write registers of banks 0 and 1 came 60 ps after the mean
+# arrival with their gates at the north edge.
+set row_width  [expr {30 * $dbu}]
+set gate_slack [expr {10 * $dbu}]
+proc clamp {value low high} {
+    return [expr {min(max($value, $low), $high)}]
+}
+proc way_length {pin_x pin_y x y sinks} {
+    set farthest 0
+    foreach sink $sinks {
+        set farthest [expr {max($farthest, abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y))}]
+    }
+    return [expr {abs($x - $pin_x) + abs($y - $pin_y) + $farthest}]
+}
 set gate_sinks [dict create]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -284,9 +305,34 @@ foreach inst [$block getInsts] {
     # A gate whose registers lie in a row, such as a read bus along the pins,
     # is moved to their centre. Placement left two of them 75 um from it.
     lassign [box_of $sinks] x0 y0 x1 y1
+    set master [$inst getMaster]
+    set clock_terms [[[$inst findITerm CLK] getNet] getBTerms]
     if {min($x1 - $x0, $y1 - $y0) <= $row_width} {
         lassign [centre_of $sinks] x y
-        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    } elseif {[llength $clock_terms] == 1} {
+        set pin_box [[lindex [[lindex $clock_terms 0] getBPins] 0] getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set box [$inst getBBox]
+        set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set near_x [clamp $pin_x $x0 $x1]
+        set near_y [clamp $pin_y $y0 $y1]
+        set way_x [clamp $gate_x [expr {min($pin_x, $near_x)}] [expr {max($pin_x, $near_x)}]]
+        set way_y [clamp $gate_y [expr {min($pin_y, $near_y)}] [expr {max($pin_y, $near_y)}]]
+        set places [list [list $gate_x $gate_y] [centre_of $sinks] [list $way_x $way_y]]
+        set lengths [lmap place $places {way_length $pin_x $pin_y {*}$place $sinks}]
+        set shortest [tcl::mathfunc::min {*}$lengths]
+        foreach place $places length $lengths {
+            if {$length <= $shortest + $gate_slack} {
+                lassign $place x y
+                break
+            }
+        }
+        puts [format "gate %s: way %.1f um where placed, %.1f at the mean, %.1f on the way; moved %.1f um" \
+            [$inst getName] {*}[lmap length $lengths {expr {$length / double($dbu)}}] \
+            [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]]
         $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     }
 }
@@ -325,16 +371,24 @@ foreach port {clk_core clk_pfc clk_reg} {
 # ------------------------------------------------------------------------------
 # Gates within feed_reach of each other share a feed buffer beside them. Each
 # feed has a driver of its own beside the root, so that no driver carries more
-# than one long wire, and repeaters as above.
+# than one long wire, and repeaters as above. A cell-store bank's gates share
+# a feed with bank gates alone, so that the branch balance below can bring
+# their registers to the mean arrival on their own: on run 34 the gates of
+# banks 0 and 1 shared one with the head gate, whose balance stage put their
+# registers 32 ps after the mean.
 set feed_reach [expr {25 * $dbu}]
 set root_net [dict get $root_nets clk_core]
 set feeds {}
+proc is_bank_gate {load} {
+    return [string match {u_cell_store.bank*.u_gate.u_icg} [get_full_name [get_cells -of_objects $load]]]
+}
 foreach load [get_pins -of_objects [get_nets $root_net] -filter "direction == input"] {
     if {![string match ICG* [get_property [get_cells -of_objects $load] ref_name]]} continue
     set sink [sink_of $load]
     set placed 0
     for {set i 0} {$i < [llength $feeds]} {incr i} {
         set first [lindex $feeds $i 0]
+        if {[is_bank_gate [lindex $first 0]] != [is_bank_gate $load]} continue
         if {abs([lindex $sink 1] - [lindex $first 1]) + abs([lindex $sink 2] - [lindex $first 2]) <= $feed_reach} {
             lset feeds $i [concat [lindex $feeds $i] [list $sink]]
             set placed 1
