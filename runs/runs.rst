@@ -73,6 +73,8 @@ decided something are in this folder.
    34    fc3f572    placement           +0.8        0.0        -79.6   -          -       23,271        -
    34    fc3f572    clock tree, repair  +0.01       0.0        -36.5   -          -       24,568        -
    34    fc3f572    global route        -30.9       -          -56.7   -          -       -             -
+   35    d5b9d69    clock tree, repair  +0.23       0.0        +13.4   -          -       24,426        -
+   35    d5b9d69    global route        -2.8        -0.01      +10.4   0          -       24,584        -
    ====  =========  ==================  ==========  =========  ======  =========  ======  ============  =========
 
 The cell area of a synthesis run is the standard cells alone. The area at
@@ -140,4 +142,15 @@ after 1,286 buffers (run 32: 10,303 buffers, +15.0 ps). Its route stage
 read -59.9 ps setup and -56.7 ps hold on global-route parasitics before
 repair and -30.9 ps setup after the first round (the hold figure is the
 one before repair), and was stopped in its second round at the end of the
-session.
+session. Run 35 is run 34's placement taken from the clock tree on with the
+tree of commit d5b9d69, whose clock gates stand where the way from the
+clock pin through the gate to its farthest register is shortest, and whose
+cell-store bank gates have feeds of their own. Its tree stage clocked the
+latest register outside the groups at 318.1 ps, skew 60.3 ps, and the
+groups at +14.7, +119.1 and +118.0 ps (clock report at placement estimates,
+slow corner). The write port's head gate, moved 153.5 um onto the way from
+the pin, missed its enable's setup by 152 ps; the repair after the tree
+mended it (+0.23 ps). Hold repair after the tree added 3,622 buffers
+(+2.5% of area) to reach +13.4 ps. Its route stage read -42.6 ps before
+repair, -20.4 ps after the first round and -2.8 ps after the second, with
+no overflow.

@@ -37,19 +37,26 @@ The run's `rtl` check was still reading the RTL after 110 minutes and the
 run was stopped at the end of the session, so it gave no verdict and no
 line in `runs/signoff.csv`; its other check lines are in record r15.
 
-Every fix for those misses is committed after run 32 and has not been
-through a layout yet: row D11 (the readback registers load only on
-`access_valid`), the clock tree of record r14 (run 33 on run 32's placement,
-to global route), electrical repair of `test_mode` nets and tie cells, the
-ECO's wire estimates, and the shift-mode exception on clock-gate enables.
-Run 34, the flow of commit fc3f572 (equal to this commit's flow and RTL)
-from synthesis, placed at +0.8 ps and was stopped in the second round of
-repair of its route stage (-30.9 ps after the first) at the end of the
-session. Its tree stage clocked the latest register outside the groups at
-386.6 ps at placement estimates, and its hold repair after the tree stopped
-at -36.5 ps on the core reset synchronizer (run table). The figures below name
-their runs. The function checks were run at commit 7ed1c60, whose RTL and
-bench equal this commit's:
+Every fix for those misses is committed after run 32: row D11 (the readback
+registers load only on `access_valid`), electrical repair of `test_mode`
+nets and tie cells, the ECO's wire estimates, the shift-mode exception on
+clock-gate enables, and the clock tree of commit d5b9d69. Run 34, the flow
+of commit fc3f572 from synthesis, placed at +0.8 ps. Run 35 takes that
+placement from the clock tree on with the tree of d5b9d69: latest register
+outside the groups 318.1 ps, skew 60.3 ps, groups +14.7, +119.1 and +118.0
+ps at placement estimates (run 34's tree: 386.6 ps), and -2.8 ps setup,
++10.4 ps hold and no overflow on global-route parasitics after the route
+stage's repair (run table). Its detailed route, ECO and sign-off had not
+ended at this commit. Row D12 keeps the pause request's round-robin
+pointer from state machine extraction, which had stopped the `rtl` check's
+read of the RTL for over 110 minutes; the project's netlist is the same
+byte for byte, and `signoff run --only rtl` on run 34's placed netlist
+passes in 465 s. On run 35's netlist after the tree, `--only
+crossings,structure,equiv` passes structure and equiv, and crossings fails
+only on its then stale pending row, now removed. The figures
+below name their runs. The function checks were run at commit 7ed1c60,
+whose RTL and bench equal this commit's but for row D12's attribute (bench
+and coverage pass again with it):
 
 ```
 PASS  lock         2 of 2 items passed
@@ -126,20 +133,14 @@ Closed at the commit of this README:
 
 Open:
 - Not signed off. Run 32's misses are in `signoff/pending`: setup -82.8 ps
-  at SS, hold in `shift`, clock slew and port skew, slew on `test_mode` and
-  tie nets, and the crossing of row D9. Their fixes are committed and wait
-  for run 34 (record r15, section "Causes and fixes").
+  at SS, hold in `shift`, clock slew and port skew, and slew on `test_mode`
+  and tie nets. Their fixes are committed and wait for run 35's final
+  database (record r15, section "Causes and fixes"). The crossing of row D9
+  passes on run 35's netlist, and its row is removed.
 - The clock tree of run 32 misses insertion (409.4 ps) and skew (81.9 ps).
-  The tree of record r14 meets both on run 32's placement, on global-route
-  parasitics with 33 ps and 25 ps to spare, and sets setup at -22.6 ps after
-  the route stage's repair, 2.6 ps outside the entry condition of the
-  detailed route. On run 34's placement the same stage reads 386.6 ps: one
-  branch, with a pair's write registers and 369 others, ends at 382.6 ps
-  before balance, and the balance delays every other branch to it. The
-  tree is not robust to the placement yet.
-- The `rtl` check has not judged the RTL of rows D7 to D11: its read of
-  the RTL ran for over 110 minutes on run 32 and was stopped (run 25's
-  netlist, before row D7: 9 minutes). The cause has not been found.
+  The tree of commit d5b9d69 meets both on run 34's placement at placement
+  estimates (run 35: 318.1 and 60.3 ps); extracted figures wait for run 35's
+  final database.
 - Row D11 was reviewed from the requirements and specification (design
   review, section 4). The review showed one serious fault, V7 (the host's
   fields changing after the acknowledge while a core reset ends), whose fix
