@@ -73,8 +73,8 @@ decided something are in this folder.
    34    fc3f572    placement           +0.8        0.0        -79.6   -          -       23,271        -
    34    fc3f572    clock tree, repair  +0.01       0.0        -36.5   -          -       24,568        -
    34    fc3f572    global route        -30.9       -          -56.7   -          -       -             -
-   35    d5b9d69    clock tree, repair  +0.23       0.0        +13.4   -          -       24,426        -
-   35    d5b9d69    global route        -2.8        -0.01      +10.4   0          -       24,584        -
+   35    d5b9d69    clock tree, repair  +0.23       0.0        +13.4   -          -       24,426        r16
+   35    d5b9d69    global route        -2.8        -0.01      +10.4   0          -       24,584        r16
    ====  =========  ==================  ==========  =========  ======  =========  ======  ============  =========
 
 The cell area of a synthesis run is the standard cells alone. The area at

@@ -1,0 +1,96 @@
+===================================================================
+Run r16: clock gates on the way from the pin, and run 35
+===================================================================
+
+This record covers the cause of the ``rtl`` check's stalled read (row D12),
+the tree change of commit d5b9d69 and run 35, which takes run 34's placement
+(flow of commit fc3f572 from synthesis, RTL of row D11) from the clock tree
+on with that tree.
+
+The rtl check's read
+====================
+
+Run 32's sign-off stopped in the ``rtl`` check after 110 minutes, in its
+optimizing read of the RTL (record r15). The same Yosys passes, run one by
+one on the RTL, stopped in ``fsm_extract``: it took the round-robin pointer
+``last_owner`` of the pause request unit (``rtl/mcb_pause_request.sv``) for
+a state machine, with the 64 grant bits among its control inputs, and did
+not end. The pointer now carries ``(* fsm_encoding = "none" *)`` (design
+review, row D12). The passes then take 55 s. The project's synthesis runs
+with ``-nofsm``, so its netlist of the changed RTL is the same as run 34's,
+byte for byte, and no stage after synthesis was redone.
+
+``signoff run signoff/mcb.toml --only rtl`` on run 34's placed netlist
+against the RTL of row D12 (a probe, with the placed database standing for
+the final one)::
+
+   FAIL  rtl          7 of 8 items passed, 465 s
+           fail pending/*: nothing fails under the pending row mcb:rtl:*: remove the row
+           note: not a full proof: 26 of 33855 compare points rest on 20000 random cycles
+                 (u_cell_store.bank[0].entry[0].cell_wreg_desc[29], ... and 23 more)
+
+The design's items all pass; the row was removed. The same probe on run 32's
+final netlist against its own RTL (commit a01bbb8 with the attribute) ran in
+495 s and failed on 1,710 registers' next states and 40 macro inputs, with
+152 of the RTL's registers without a partner in the netlist
+(``u_arbiter.pointer[3][1]`` and others) and 75 of the netlist's without one
+in the RTL. Its cause was not looked into, since run 32 is superseded; the
+check is judged again on run 35's final database.
+
+Clock gates
+===========
+
+Run 34's tree stage clocked the latest register outside the groups at
+386.6 ps at placement estimates. The branch that set it held the write
+port's head gate: its 345 registers lay round (45, 41) um, but placement had
+put the gate at (66, 120) um, beside the cell-store gates of banks 0 and 1,
+so the clock ran 208 um north to the gate and came back south. Its latest
+register came at 385.6 ps, and the balance brought every other branch to
+within 20 ps of it (56 stages).
+
+The tree stage now weighs three places for each gate that does not clock a
+row of registers: where placement put it, the mean of its registers, and the
+point nearest where placement put it on a shortest way from the clock pin to
+the registers' box. It takes the first of them whose way from the pin,
+through the gate, to its farthest register is within 10 um of the shortest.
+The cell-store bank gates share feeds only with one another, so that the
+branch balance brings their registers to the mean on their own; sharing a
+feed with the head gate had put them 32 ps after it. From the stage's log::
+
+   gate bank[0].entry[0]  way 357.2 um where placed, 307.7 at the mean, 259.6 on the way; moved 133.9 um
+   gate bank[1].entry[0]  way 341.1 um where placed, 280.6 at the mean, 241.8 on the way; moved 145.0 um
+   gate bank[2].entry[0]  way 242.2 um where placed, 285.0 at the mean, 242.2 on the way; moved 0.0 um
+   gate u_stage_gate      way 268.2 um where placed, 324.6 at the mean, 187.0 on the way; moved 65.3 um
+   gate u_head_gate       way 373.6 um where placed, 299.4 at the mean, 202.5 on the way; moved 153.5 um
+
+The head gate's enable comes from ``wr_valid`` through the write port's
+accept logic; at its new place it missed setup by 152.7 ps after the tree,
+and the setup repair after the tree mended it (worst slack +0.23 ps).
+
+``scripts/clock_report.sh --placement`` on run 35's database after the
+tree's hold repair::
+
+   registers (ps)           sinks     mean      min      max  check
+   outside the groups        6045    277.7    257.9    318.1  pass
+   skew                                                 60.3  pass
+   group (ps from mean)    intent     mean      min      max   sinks  check
+   sram_bank                    0     14.7    -14.0     48.4    2416  pass
+   desc_write                 120    119.1    104.7    132.9     184  pass
+   accounting                 120    118.0    104.9    132.8    1547  pass
+
+At FF the groups read +9.2, +65.6 and +65.7 ps (not judged).
+
+Route stage
+===========
+
+Hold repair after the tree added 3,622 buffers (+2.5% of area) to reach
++13.4 ps. The route stage on global-route parasitics::
+
+   before repair        setup -42.64 ps, hold -7.52 ps
+   round 1              setup -20.4 ps (124 cells resized, 287 hold buffers)
+   round 2, after       setup -2.79 ps, TNS -0.01 ns, hold +10.42 ps
+   overflow             0 congested global-route cells
+   design area          24,584 um2, 58% utilization
+
+This meets the entry condition of the detailed route (specification section
+8.5), with 17 ps to spare; run 32 entered at -17.7 ps.
