@@ -59,11 +59,13 @@ if {$::env(ECO) == 0} {
     exit
 }
 
-# The resizer estimates the wires of the nets that it changes from the
-# placement, and the SPEF read over those estimates gives every other net its
-# extracted wires. Without an estimate source the changed nets had no wire at
-# all, so the repair of run 32 ended at +0.0 ps and extraction read -82.8 ps.
-estimate_parasitics -placement
+# The repair reads the extracted parasitics alone. A new net has no wire in
+# them (EST-0027), so the setup repair of run 32, which buffered and cloned,
+# judged its new nets without wires: it ended at +0.0 ps and extraction read
+# -82.8 ps. Placement estimates under the SPEF stopped run 35's repair with
+# EST-0104 and GRT-0703, and a trial of them crashed in the buffering moves,
+# so setup is repaired by sizing, threshold swaps and pin swaps alone, which
+# keep every net and its extracted wires.
 extract_and_report before $build/droute/mcb_routed.odb
 
 
@@ -166,7 +168,8 @@ set_case_analysis 0 [get_ports test_mode]
 # Setup first, then hold with a margin for the fast corner. The branch
 # buffers of the scheduled groups lie on clock nets, which the repair leaves
 # alone.
-repair_timing -setup -max_iterations 2000 -max_utilization 70
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -max_iterations 2000 -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 70
 
 # Cells that the repair left as they were are locked around the legalizer,
