@@ -185,6 +185,10 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# One free site on each side of every cell, as in the route stage: without
+# it the ECO's router of run 35 stopped on a register pin left without an
+# access point (DRT-1231, u_accounting.occupancy[23][11]/D) beside a moved cell.
+set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {20 20}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -241,12 +245,46 @@ global_connect
 # ------------------------------------------------------------------------------
 # Detailed route of the changed nets
 # ------------------------------------------------------------------------------
+# A pin that the router finds without an access point stops it (DRT-1231),
+# on nets that the ECO did not touch too. The net of that pin loses its wires
+# and the route runs again, at most three times; the pin is read from the
+# log, since the error carries its code alone.
 set_thread_count 12
-detailed_route \
-    -droute_end_iter 30 \
-    -output_drc $build/eco/route_drc.rpt \
-    -drc_report_iter_step 1 \
-    -verbose 1
+proc route_changed {} {
+    global build
+    detailed_route \
+        -droute_end_iter 30 \
+        -output_drc $build/eco/route_drc.rpt \
+        -drc_report_iter_step 1 \
+        -verbose 1
+}
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch route_changed message]} {
+        break
+    }
+    if {$attempt > 3 || ![string match *DRT-1231* $message]} {
+        error $message
+    }
+    set source [open $build/eco/eco.log]
+    set log [read $source]
+    close $source
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {[llength $pins] == 0} {
+        error "DRT-1231 without a pin in the log"
+    }
+    # The log gives the database's name, brackets escaped.
+    set pin [lindex $pins end]
+    set split [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        error "DRT-1231 on $pin, whose cell is not found"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: route attempt $attempt stopped at $pin (DRT-1231); wires of [$net getName] removed"
+}
 
 file mkdir $build/final
 write_db  $build/final/mcb_final.odb
