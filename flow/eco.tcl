@@ -223,6 +223,51 @@ dict for {name names} [net_pins] {
         dict set dirty $name [$block findNet $name]
     }
 }
+# The router of run 35's ECO stopped twice in its third pass on a register
+# pin that it found without an access point (DRT-1231,
+# u_accounting.occupancy[23][11]/D), on a net that the repair did not touch.
+# The nets of every cell within neighbour_reach of a changed cell lose their
+# wires too, so that the router sets their pin access afresh.
+set neighbour_reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set bucket_size [expr {10 * [$block getDbUnitsPerMicron]}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bucket_size}]} {$bx <= [$box xMax] / $bucket_size} {incr bx} {
+        dict lappend buckets "$bx,[expr {[$box yMin] / $bucket_size}]" $inst
+    }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $after $name]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $neighbour_reach}]
+    set x1 [expr {[$box xMax] + $neighbour_reach}]
+    set y0 [expr {[$box yMin] - $neighbour_reach}]
+    set y1 [expr {[$box yMax] + $neighbour_reach}]
+    for {set bx [expr {$x0 / $bucket_size}]} {$bx <= $x1 / $bucket_size} {incr bx} {
+        for {set by [expr {$y0 / $bucket_size - 1}]} {$by <= $y1 / $bucket_size} {incr by} {
+            if {![dict exists $buckets "$bx,$by"]} continue
+            foreach other [dict get $buckets "$bx,$by"] {
+                set obox [$other getBBox]
+                if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} &&
+                        ![dict exists $dirty [$net getName]]} {
+                        dict set dirty [$net getName] $net
+                        incr neighbours
+                    }
+                }
+            }
+        }
+    }
+}
+puts "eco: $neighbours nets of neighbouring cells added"
+
 set destroyed 0
 dict for {name net} $dirty {
     set wire [$net getWire]

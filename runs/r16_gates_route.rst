@@ -94,3 +94,58 @@ Hold repair after the tree added 3,622 buffers (+2.5% of area) to reach
 
 This meets the entry condition of the detailed route (specification section
 8.5), with 17 ps to spare; run 32 entered at -17.7 ps.
+
+Detailed route
+==============
+
+Twelve threads, up to 40 passes, nothing else on the machine but short
+probes::
+
+   Pass  Violations  Time (min)
+   0        29,657       11.8
+   1         5,575       12.2
+   2         4,430       10.7
+   3           154        5.2
+   4             7        0.8
+   5             0        0.1
+
+40 min 49 s in all, peak 19.4 GB (run 32: 2 h 10 min, 38.4 GB, with four
+threads of other work from pass 1 on), 1.09 million vias.
+
+Timing ECO
+==========
+
+The ECO stage's extraction of the routed database read setup -93.42 ps,
+hold -6.00 ps and TNS -4.56 ns at SS: the XOFF change flags and limit flags
+of the accounting, as on run 32. The worst path runs from
+``u_accounting.xon_copy[0][19]`` through an ``INVx1`` driving 9.9 fF
+(118 ps), an ``OA222x2`` (143 ps) and two ``AND5x1`` (115 and 110 ps) into
+``xoff_change[53]``, whose leaf clocks it 35 ps before the launching one.
+
+The first attempt of the stage estimated the changed nets by placement under
+the SPEF (a fix committed after run 32). ``repair_design`` stopped with
+``EST-0104`` (inconsistent parasitics state) after the clock drivers were
+swapped, and with the estimates made again after the swaps ``repair_timing``
+stopped with ``GRT-0703``. Two short trials of the setup repair alone, with
+the incremental global route started before and after reading the
+parasitics, crashed in the resizer's buffering moves (signal 11 in
+``stitchTrees``). The stage now repairs setup on the extracted parasitics
+alone, with sizing, threshold swaps and pin swaps, which keep every net and
+its extracted wires::
+
+   eco: timing before          setup -93.42 ps, hold -6.00 ps, TNS -4.56 ns
+   eco: 167 clock branch drivers upsized
+   repair_design               82 buffers in 60 nets, 6 cells resized
+   repair_timing -setup        348 cells resized (89 up, 259 threshold), 18 pin swaps,
+                               resizer's slack +0.045 ps
+   repair_timing -hold         159 hold buffers, +10.0 ps at FF
+
+The stage's detailed route then stopped twice in its third pass, once in
+each of two runs of the stage, with ``DRT-1231`` on the same register pin,
+``u_accounting.occupancy[23][11]/D``, whose net the repair had not touched
+(9,323 and 9,394 violations after the first pass, 437 and 410 after the
+second). A free site on each side of the legalized cells did not change
+it, and the retry that reads the pin from the log found the log not yet
+written. The stage now also removes the wires of every net of each cell
+within 2 um of a changed cell (37,516 nets; 38,767 wires removed in all),
+so that the router sets their pin access afresh.
