@@ -149,3 +149,70 @@ it, and the retry that reads the pin from the log found the log not yet
 written. The stage now also removes the wires of every net of each cell
 within 2 um of a changed cell (37,516 nets; 38,767 wires removed in all),
 so that the router sets their pin access afresh.
+
+The route then ended with no violation after eight passes (38,409, 3,385,
+1,944, 85, 6, 5, 5, 0). The stage's own extraction after it read -37.6 ps
+setup, -19.5 ps hold and TNS -0.43 ns; design area 24,612 um2.
+
+Sign-off
+========
+
+``signoff run signoff/mcb.toml -j 8 --record`` at commit 29be933 on run
+35's final database, 35.5 minutes::
+
+   PASS  placement, size, structure, grid, design, crossings, bench, equiv,
+         coverage, macros, parasitics, corners, lvs, power, rtl (1,074 s),
+         ir, gatesim, exceptions, constrained, sdc, routing, drc, mutants, goals
+   FAIL  electrical   7 of 13 items passed
+         slew/func/SS: 60 pins over; worst _117661_/C1 0.3502 ns (at most 0.32)
+   FAIL  slack        37 of 42 items passed
+         hold/shift/FF: -0.017485 ns, cell_wreg_data[0] of bank 0 entry 1 to the macro's wd_in[0]
+         setup/func/SS: -0.037575 ns, u_accounting.xoff_copy[0][0] to xoff_change[1]; 73 of 22299 miss [open]
+         hold/func/SS, TT, FF: -0.003, -0.011, -0.020 ns, head_data[186] to stage_data[186] [open]
+   FAIL  clocks       20 of 22 items passed
+         port_skew/func/SS/clk_core: 0.059886 ns (at most 0.047059), u_write_port.head_data[243]
+         at 0.2386, mean 0.2985; 240 of 1688 port registers over (TT: 0.051 ns, 118)
+   SIGNOFF FAIL mcb (not signed off): 25 passed; failed: slack, clocks, electrical
+
+The verdict is FAIL rather than OPEN because the rows for shift hold, port
+skew and slew had been removed before the run, on the expectation that the
+fixes of record r15 would clear them; they are back in ``signoff/pending``
+with this run's figures. Clock slew at TT, the crossings of row D9 and the
+``rtl`` check, all open after run 32, pass. IR drop: 2.05% on VDD and 1.81%
+on VSS. Power on the workload (``scripts/power_split.py``): 121.8 mW, of
+which macros 84.5 (48.0 of it their assumed full-rate power), clock network
+3.5, registers 10.8, other logic 22.9; internal 107.3, switching 13.2,
+leakage 1.3.
+
+Project checks on the same database: scan shift through 18 chains, xprop,
+scan order and scan mux pass; hold buffers 6.08% of area, SLVT 10.65% of
+cells. ``make clock_report`` on sign-off's parasitics fails::
+
+   registers (ps)           sinks     mean      min      max  check
+   outside the groups        6045    297.9    255.9    356.9  FAIL
+   skew                                                101.0  FAIL
+   group (ps from mean)    intent     mean      min      max   sinks  check
+   sram_bank                    0      3.7    -27.7     32.2    2416  pass
+   desc_write                 120    130.5    106.8    144.1     184  pass
+   accounting                 120    125.1    104.2    143.3    1547  pass
+
+At FF: mean 210.3 ps, skew 80.5 ps, groups -2.3, +74.3 and +72.1 ps (not
+judged). The tree lost 39 ps of insertion and 41 ps of skew between
+placement estimates and extraction; the earliest registers are the write
+port's head registers beside the moved head gate, which also set the port
+skew miss. ``make views check-views`` pass; ``make review-runs``: 4 pass,
+``workload_one_priority`` and ``pause_recovery`` fail as before.
+
+Causes left for the next run
+============================
+
+- Setup: the ECO repairs by sizing on the extracted wires, but its route
+  then takes up the nets of every cell within 2 um of a changed cell, and
+  -37.6 ps comes back on the same accounting paths. A narrower reach, or a
+  second round of sizing after the route, is the next step.
+- Hold after that reroute: three func and two shift endpoints, all on the
+  cell-store write data.
+- Electrical slew: 60 pins, after the same reroute; the ECO's electrical
+  repair runs before its route.
+- The head gate's leaves: the gate at the corner of its box clocks its
+  nearest registers about 60 ps before the port's mean.

@@ -75,6 +75,8 @@ decided something are in this folder.
    34    fc3f572    global route        -30.9       -          -56.7   -          -       -             -
    35    d5b9d69    clock tree, repair  +0.23       0.0        +13.4   -          -       24,426        r16
    35    d5b9d69    global route        -2.8        -0.01      +10.4   0          -       24,584        r16
+   35    29be933    detailed route      -93.4       -4.56      -6.0    -          0       24,584        r16
+   35    29be933    ECO, sign-off       -37.6       -0.78      -19.5   -          0       24,612        r16
    ====  =========  ==================  ==========  =========  ======  =========  ======  ============  =========
 
 The cell area of a synthesis run is the standard cells alone. The area at
@@ -153,4 +155,7 @@ the pin, missed its enable's setup by 152 ps; the repair after the tree
 mended it (+0.23 ps). Hold repair after the tree added 3,622 buffers
 (+2.5% of area) to reach +13.4 ps. Its route stage read -42.6 ps before
 repair, -20.4 ps after the first round and -2.8 ps after the second, with
-no overflow.
+no overflow. Its detailed route (six passes, 41 minutes) gives the ECO stage's
+extraction before repair, with hold at FF; its last row is sign-off's run
+at commit 29be933 (setup at SS with the TNS of the failing endpoints, and
+the worst hold, at FF in ``func``), with the flow of that commit.
