@@ -16,7 +16,7 @@ RTL_FILES := $(shell $(PYTHON) -c \
 
 STAMP := flow/stamp.sh
 
-.PHONY: model synth floorplan pdn scan global place cts cts_groups scan_order cts_repair cts_hold route droute eco gds views picture picture-routed ci ci-function ci-flow FORCE
+.PHONY: model synth floorplan pdn scan global place cts cts_groups scan_order cts_repair cts_hold route droute eco trim gds views picture picture-routed ci ci-function ci-flow FORCE
 
 # ------------------------------------------------------------------------------
 # Models
@@ -67,7 +67,8 @@ cts_repair: $(BUILD)/cts/mcb_cts_setup.odb
 cts_hold:  $(BUILD)/cts/mcb_cts_repaired.odb
 route:     $(BUILD)/route/mcb_global_route.odb
 droute:    $(BUILD)/droute/mcb_routed.odb
-eco:       $(BUILD)/final/mcb_final.odb
+eco:       $(BUILD)/eco/mcb_eco.odb
+trim:      $(BUILD)/final/mcb_final.odb
 gds:       $(BUILD)/final/mcb_final.gds
 
 $(BUILD)/floorplan/inputs.sha: FORCE | $(BUILD)/synth/mcb_synth.v
@@ -125,6 +126,10 @@ $(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/droute/mcb_routed.odb
 	@$(STAMP) $@ "ECO=$(ECO)" $(BUILD)/droute/mcb_routed.odb flow/corners.tcl \
 	    flow/eco.tcl flow/extract.tcl constraints/func.sdc
 
+$(BUILD)/trim/inputs.sha: FORCE | $(BUILD)/eco/mcb_eco.odb
+	@$(STAMP) $@ "" $(BUILD)/eco/mcb_eco.odb flow/corners.tcl \
+	    flow/trim.tcl flow/extract.tcl constraints/func.sdc
+
 # A stage prints the tail of its log when it fails. OpenROAD can end with
 # status 0 after an error in its script, so the stage's database must exist.
 run_stage = rm -f $@ && $(OPENROAD) -log $(BUILD)/$(1)/$(1).log flow/$(2).tcl > $(BUILD)/$(1)/$(1).out 2>&1 \
@@ -166,8 +171,11 @@ $(BUILD)/route/mcb_global_route.odb: $(BUILD)/route/inputs.sha
 $(BUILD)/droute/mcb_routed.odb: $(BUILD)/droute/inputs.sha
 	$(call run_stage,droute,droute)
 
-$(BUILD)/final/mcb_final.odb: $(BUILD)/eco/inputs.sha
+$(BUILD)/eco/mcb_eco.odb: $(BUILD)/eco/inputs.sha
 	$(call run_stage,eco,eco)
+
+$(BUILD)/final/mcb_final.odb: $(BUILD)/trim/inputs.sha
+	$(call run_stage,trim,trim)
 
 # ------------------------------------------------------------------------------
 # GDS

@@ -4,7 +4,8 @@
 # The routed database is extracted with the platform's OpenRCX rules, setup
 # and then hold are repaired at both corners, the changed cells are legalized
 # while every other cell stays locked, and only the nets whose pins changed or
-# moved are routed again. The result is the final database.
+# moved are routed again. The trim stage (trim.tcl) repairs what that route
+# leaves and writes the final database.
 
 set build $::env(BUILD_DIR)
 read_db $build/droute/mcb_routed.odb
@@ -47,10 +48,8 @@ proc extract_and_report {tag db} {
 # serves while detailed routing still leaves violations, since the ECO's
 # router would take them all up again.
 if {$::env(ECO) == 0} {
-    file mkdir $build/final
-    write_db  $build/final/mcb_final.odb
-    write_def $build/final/mcb_final.def
-    extract_and_report final $build/final/mcb_final.odb
+    write_db  $build/eco/mcb_eco.odb
+    extract_and_report final $build/eco/mcb_eco.odb
     puts "eco: ECO = 0, no repair"
     report_checks -path_delay max -group_path_count 20 -format end > $build/eco/setup_endpoints.rpt
     report_checks -path_delay min -group_path_count 20 -format end > $build/eco/hold_endpoints.rpt
@@ -331,11 +330,9 @@ for {set attempt 1} {1} {incr attempt} {
     puts "eco: route attempt $attempt stopped at $pin (DRT-1231); wires of [$net getName] removed"
 }
 
-file mkdir $build/final
-write_db  $build/final/mcb_final.odb
-write_def $build/final/mcb_final.def
+write_db $build/eco/mcb_eco.odb
 
-extract_and_report after $build/final/mcb_final.odb
+extract_and_report after $build/eco/mcb_eco.odb
 report_checks -path_delay max -group_path_count 20 -format end > $build/eco/setup_endpoints.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $build/eco/hold_endpoints.rpt
 report_design_area
