@@ -77,6 +77,7 @@ decided something are in this folder.
    35    d5b9d69    global route        -2.8        -0.01      +10.4   0          -       24,584        r16
    35    29be933    detailed route      -93.4       -4.56      -6.0    -          0       24,584        r16
    35    29be933    ECO, sign-off       -37.6       -0.78      -19.5   -          0       24,612        r16
+   35    c380164    trim, sign-off      -23.1       -0.37      +5.8    -          0       24,614        r17
    ====  =========  ==================  ==========  =========  ======  =========  ======  ============  =========
 
 The cell area of a synthesis run is the standard cells alone. The area at

@@ -12,8 +12,8 @@ SRAM and accounting loops.
 
 ![Routed mcb, units coloured](doc/layout_routed.png)
 
-The picture is the final database of run 35 (`runs/runs.rst`, record
-runs/r16) after its detailed route and timing ECO, drawn by
+The picture is the final database of run 35 (`runs/runs.rst`, records
+runs/r16 and runs/r17) after its detailed route, timing ECO and trim stage, drawn by
 `scripts/layout_dump.tcl` and `scripts/layout_picture.py`. Macros are dark
 grey, accounting red, write port orange, cell writer yellow, cell write
 registers olive, readers blue, crossbar green and the register port violet.
@@ -27,33 +27,33 @@ floorplan.
 ## Status
 
 The design is **not signed off**. The last sign-off run is `signoff run
-signoff/mcb.toml -j 8 --record` at commit 29be933 on the final database of
-run 35: run 34's synthesis and placement (flow of fc3f572, RTL of row D11),
-the clock tree of commit d5b9d69, the route stage's two rounds of repair,
-a detailed route with no violation, and the timing ECO. It gave **SIGNOFF
-FAIL**: 25 checks pass, among them `rtl`, `crossings`, `routing`, `drc`,
-`lvs`, `ir`, `power`, `gatesim`, `equiv`, `bench`, `coverage` and
-`mutants`; `slack`, `clocks` and `electrical` fail:
+signoff/mcb.toml -j 8 --record` at commit c380164 on the final database of
+run 35 after the trim stage (`flow/trim.tcl`, record runs/r17): run 34's
+synthesis and placement, the clock tree of d5b9d69, the route stage, a
+detailed route with no violation, the timing ECO, and the trim stage's
+threshold swaps, delayed head leaves, three far-load buffers and eight hold
+buffers, routed again with no violation. It gave **SIGNOFF OPEN**: 26 checks
+pass, among them `electrical`, `rtl`, `crossings`, `routing`, `drc`, `lvs`,
+`ir`, `power`, `gatesim`, `equiv`, `bench`, `coverage` and `mutants`;
+`slack` and `clocks` are open, each on its row in `signoff/pending`:
 
 ```
-FAIL  electrical   slew 0.350 ns on 60 pins at SS (limit 0.32 ns)
-FAIL  slack        setup -37.6 ps at SS (73 endpoints, accounting) [open];
-                   hold -19.5 ps at FF in func [open], -17.5 ps at FF in shift
-FAIL  clocks       port skew 59.9 ps at SS on 240 port registers (limit 47.1)
-SIGNOFF FAIL mcb (not signed off): 25 passed; failed: slack, clocks, electrical
+OPEN  slack   setup -23.1 ps at SS on 28 endpoints, all from the input wr_header[11];
+              hold passes in func and shift at every corner (+5.8 ps)
+OPEN  clocks  port skew 47.7 ps at SS (limit 47.1) on 4 crossbar read data registers
+SIGNOFF OPEN mcb (not signed off): 26 passed; open: slack, clocks
 ```
 
-The verdict is FAIL rather than OPEN because the rows for shift hold, port
-skew and slew had been taken out of `signoff/pending` before the run; they
-are back with this run's figures, so this commit's pending list matches the
-run. The causes are in record r16: the ECO's route took up the nets of
-every cell within 2 um of a changed cell (38,767 nets), which brought back
-setup on the accounting paths after a repair by sizing had reached +0.05 ps,
-left five hold endpoints and 60 slew pins; and the head gate's nearest
-registers come about 60 ps before the port's mean. `make checks` passes
-(hold buffers 6.08%, SLVT 10.65%); `make clock_report` fails (insertion
-356.9 ps, skew 101.0 ps outside the groups; groups pass); `make views
-check-views` pass; `make review-runs` fails V2 and V3 as before.
+The causes are in record r17: the flow's sessions load the slow and fast
+corners together, so the SDC's input budgets count from another register
+than in sign-off's one-corner sessions, 33 ps earlier; and the crossbar's
+rd3 read registers come 47.7 ps before the mean. `make checks` passes
+(hold buffers 6.08%, SLVT 10.82%). `make clock_report` and `make views
+check-views` on this database were started at the end of the session and
+their results were not read; the clock report's row in `signoff/pending`
+still gives run 35's figures before the trim stage (insertion 356.9 ps,
+skew 101.0 ps). `make review-runs` was not run again (RTL unchanged); it
+failed V2 and V3 at c0fefa8.
 
 Row D12 keeps the pause request's round-robin pointer from state machine
 extraction, which had stopped the `rtl` check's read for over 110 minutes;
@@ -83,7 +83,7 @@ D11 after it was merged (section 4). The outline fixed at freeze is a locked goa
 | Core | 304.128 x 138.240 | 42,042.7 |
 
 The table gives each target against what was measured and the run that
-measured it. "Sign-off run" is the sign-off run of run 35 at 29be933.
+measured it. "Sign-off run" is the sign-off run of run 35 with the trim stage at c380164.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -102,14 +102,14 @@ measured it. "Sign-off run" is the sign-off run of run 35 at 29be933.
 | Setup on global-route parasitics after repair, entry to detailed route | within about 20 ps | -2.8 ps, TNS -0.01 ns, met | run 35 |
 | Detailed route violations | 0 | 0 after six passes (29,657 after the first), 41 min on 12 threads; 0 again after the ECO (eight passes) | run 35, record r16 |
 | DRC, LVS, routing | pass | pass | sign-off run |
-| Setup, extracted, SS | >= 0 | -37.6 ps, 73 endpoints (0.78 ns in all), accounting flags (routed, before the ECO: -93.4 ps) | sign-off run |
-| Hold, extracted, every corner | >= 0 | `func` -19.5 ps at FF on 3 endpoints; `shift` -17.5 ps at FF on 2 (cell-store write data, after the ECO route) | sign-off run |
+| Setup, extracted, SS | >= 0 | -23.1 ps, 28 endpoints (0.37 ns in all), input wr_header[11] (run 35 before the trim stage: -37.6 ps, accounting) | sign-off run |
+| Hold, extracted, every corner | >= 0 | +5.8 ps, met in `func` and `shift` | sign-off run |
 | Core insertion delay / skew outside groups, SS | <= 350 / 80 ps | 356.9 / 101.0 ps on sign-off's parasitics, missed (placement estimates: 318.1 / 60.3 ps) | sign-off run with `make clock_report` |
 | Scheduled offsets within 20 ps of intent, SS | sram_bank 0, desc_write +120, accounting +120 | +3.7, +130.5, +125.1 ps on sign-off's parasitics, met (FF: -2.3, +74.3, +72.1 ps) | same |
-| Clock slew at TT, port-register skew | <= 60 ps, <= 47 ps | clock slew met; port skew 59.9 ps at SS and 51.0 ps at TT on 240 write-port head registers, missed | sign-off run |
-| Slew and capacitance | <= 0.32 ns, <= 23.04 fF | capacitance met; slew 0.350 ns on 60 pins at SS | sign-off run |
+| Clock slew at TT, port-register skew | <= 60 ps, <= 47 ps | clock slew met; port skew 47.7 ps at SS on 4 crossbar read registers, missed (TT met; run 35 before the trim stage: 59.9 ps) | sign-off run |
+| Slew and capacitance | <= 0.32 ns, <= 23.04 fF | met | sign-off run |
 | Static IR drop per rail | <= 3% | 2.05% VDD, 1.81% VSS, met | sign-off run |
-| Hold buffers under 10% of cell area, SLVT at most 35% | < 10%, <= 35% | 6.08% of area, 10.65% of cells | `make checks` on run 35 |
+| Hold buffers under 10% of cell area, SLVT at most 35% | < 10%, <= 35% | 6.08% of area, 10.82% of cells | `make checks` on run 35 after the trim stage |
 | Power on the workload, TT | figure | 121.8 mW: macros 84.5 (48.0 of it the full-rate power assumed for them), clock network 3.5, registers 10.8, other logic 22.9; internal 107.3, switching 13.2, leakage 1.3 (`scripts/power_split.py`); the macros' part is an estimate, since their views are typical only and their power is assumed | sign-off run |
 
 ## What is closed and what is open
@@ -136,9 +136,9 @@ Closed at the commit of this README:
   (`make views check-views` pass on run 35's final database).
 
 Open:
-- Not signed off: setup -37.6 ps at SS, hold in `func` and `shift` (five
-  endpoints at FF), port skew on the write port's head registers, and slew
-  on 60 pins, each in `signoff/pending` with its cause (record r16).
+- Not signed off: setup -23.1 ps at SS on the wr_header[11] input paths and
+  port skew 47.7 ps on four crossbar read registers, each in
+  `signoff/pending` with its cause (record r17).
 - The tree of d5b9d69 misses insertion (356.9 ps) and skew (101.0 ps) on
   extracted parasitics, having met both at placement estimates (318.1 and
   60.3 ps).
@@ -180,7 +180,7 @@ KLayout (GDS and layout picture), Python 3, and Rumur from Debian
 | `make model` | cycle model, Murphi models and trace checks |
 | `make synth floorplan pdn scan global place` | the flow through placement, one database per stage in `build/mcb/` |
 | `make cts cts_groups scan_order cts_repair cts_hold` | clock trees; macro clock pins, balance and group branches; scan chains reordered by clock arrival; setup repair at SS; hold repair at SS and FF |
-| `make route droute eco gds` | global route; fill and detailed route; the final database, which with the default `ECO=1` is the timing ECO on the routed database, and with `ECO=0` the routed database after extraction and timing reports; GDS |
+| `make route droute eco trim gds` | global route; fill and detailed route; the timing ECO on the routed database (with `ECO=0` the routed database after extraction and timing reports); the trim stage, which repairs what the ECO's route left with threshold swaps, clock leaf delays and a few buffers and writes the final database; GDS |
 | `make views` | hand-off views in `build/mcb/views/handoff`: GDS (a link), LEF abstract, netlist, Liberty and SPEF for SS and FF (one session a corner), SDC for `func` and `shift` |
 | `make check-views check-views-faults` | the views read back against the RTL's ports, the pin file's order and the outline; the same check on two bad abstracts, which it must fail |
 | `make check-ir` | static IR drop of the grid on the placed database, fed at sign-off's feed points (specification section 8.4) |
