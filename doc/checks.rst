@@ -502,13 +502,15 @@ Run             Content                                                     Figu
 ``reset_reg``   register resets with a read and a write pending
 ``conflicts``   bus order rotation, a list tail passing a waiting write,
                 count bypass spacing, release and reuse at one edge,
-                single priority, word halves apart, toggling pauses
+                single priority, word halves apart, toggling pauses, a
+                retried cell behind a stream in the bank before its own
 ``fairness``    32 releases of three or four readers onto one bank          ``fairness_spread_cycles``
 ``lossless``    thresholds, XON of every owner, back-to-back admission,
                 held limits, buffer full, refill around a held list
 ``registers``   reset values, unused addresses, fields, occupancy map,
                 statistics and their write races, a counter read 5,000
-                core cycles after its write, wrap, class remap
+                core cycles after its write, wrap, class remap, occupancy
+                and held count read in turn while both rise in every cycle
 ``test_mode``   resets passed straight through with ``test_mode`` high
 ``limits``      every occupancy counter taken to its limit
 ==============  ==========================================================  ==========================
@@ -636,6 +638,92 @@ made by hand, ``bus_starvation`` still passes with a worst wait of 12
 cycles (3 missed resolves, the bound), against 4 cycles on the RTL, because
 its stream changes bank from cell to cell. The mutant stays a survivor until
 a run holds a retried cell behind a stream that keeps one bank ahead of it.
+
+13.5 Bus-Order and Readback Checks
+==================================
+
+Two checks were added for the weaknesses left by the closure RTL. At the end
+of the ``conflicts`` run, cell X for outputs 4 to 7 waits in bank 1 behind a
+stream of 16 cells for outputs 0 to 3 whose pairs all lie in bank 0, the bank
+before it in the order. One pause change releases both groups, in another
+phase modulo four in each trial, until the shared resolve has fallen in all
+four phases (at most 12 trials). X goes first only when the order starts at
+bank 1, so it gets its copies within four resolves, as the Moccasin-MCB
+Specification, section 4.3, states, only if the start reaches bank 1 within
+four tries. The run fails when a copy of X or of the stream misses more than
+three resolves. ``bus_starvation`` runs the same trials with its stream in
+banks 2, 3 and 0, and still gives ``FIGURE bus_wait_cycles 4``.
+
+In the ``registers`` run, 560 cells of owner 45 on priority 6 (class 0), each
+for every output, are taken in consecutive cycles while every output is
+paused on that priority and ``LIMIT_0`` is raised to 1,000. Each charge then
+reaches ``HELD_0`` and ``OCC_45_0`` at the same edge (Moccasin-MCB
+Specification, section 3.1), and nothing is credited or released. The two
+registers are read in turn, four times. A read returns the count of its
+access cycle (Moccasin-MCB Interface Specification, section 6), which lies a
+fixed number of core edges after the ``clk_reg`` edge that samples the
+request, so every read must give the same count less the number of core
+edges before that sampling edge. A read whose sampling edge lies within
+50 ps of a core edge is not judged and is taken again (2 of 6 on the RTL).
+The run fails when a cell is not taken in every core cycle within 12 edges
+of a judged read.
+
+Each check was run on a copy of the RTL changed by hand outside the
+repository, with the bench built by Verilator as ``make review-runs`` builds
+it. The results are given below.
+
+==============================================  ====================  ==============================================
+Copy of the RTL                                 Runs                  Result
+==============================================  ====================  ==============================================
+``u_crossbar.order_phase[0]`` held at 1         the twelve and        ``conflicts`` fails with 20 errors, for
+(mutant 109)                                    ``bus_starvation``    example ``trial 0: output 4 waited 64 cycles,
+                                                                      16 resolves missed (at most 3)``, in 5 of its
+                                                                      7 trials. The others pass, and
+                                                                      ``bus_starvation`` gives 12 cycles
+Enable of ``occupancy_value`` inverted          the twelve            ``registers`` fails with 2 errors, for example
+                                                                      ``OCC_45_0 counts 196 charges at a request
+                                                                      sampled after core edge 34825, where HELD_0
+                                                                      gives 197``. The others pass
+Bus order starting at bank 1 after a core       ``conflicts``,        all pass, as expected for a value that the
+reset (mutant 23)                               ``fairness``,         specification leaves free
+                                                ``bus_starvation``
+==============================================  ====================  ==============================================
+
+On the RTL all twelve runs pass. In ``conflicts`` X missed at most 3
+resolves (12 cycles) and the stream at most 1, over 6 trials.
+
+The start of the bus order after a core reset stays free, and mutant 23
+stays a listed survivor. A start one bank later gives exactly the order that
+the rotation reaches four cycles later, because any four consecutive cycles
+hold five steps. At the ports the mutant therefore looks like a crossbar
+that leaves reset four cycles earlier, and a test could tell the two apart
+only if the specification tied the rotation to a numbered core edge after
+``rst_core_n`` rises. The bus that carries a copy and the order of copies
+across outputs are free (Moccasin-MCB Interface Specification, sections 3
+and 9), the egress crossbar takes every copy from any bus, and the bound of
+section 4.3 holds for any start, so no user of the read buses depends on the
+value.
+
+The command ``signoff run signoff/mcb.toml --only design,bench,coverage``
+(with ``-j 4``) on this bench gave the lines below::
+
+   PASS  design       14 of 14 items passed, 14 s
+   PASS  bench        17 of 17 items passed, 60 s
+   PASS  coverage     3 of 3 items passed, 65 s
+   figures: bench_cells_per_kcycle=994 bench_copies_per_kcycle=2902 ... bench_first_copy_cycles=9 bench_pause_stop_cycles=5 bench_fairness_spread_cycles=6
+
+The twelve runs took 7.0 s of simulation together, and lines and branches
+stay at 100 %. The mutants check (``--only mutants``, ``-j 4``) gave the
+lines below, with ``29 of 30 caught`` and ``20 of 20 caught``. Mutant 109 is
+now caught by ``conflicts``::
+
+   PASS  mutants      2 of 2 items passed, 239 s
+           note: survivor 23 (all): rtl/mcb_read_crossbar.sv:175: bit 0 of a constant inverted in 'if (!rst_n) begin', in the logic of u_crossbar.order_start (Yosys's $mux, pin A, bit 0 of 2)
+
+The inverted enable on ``occupancy_value`` is not among the mutants drawn,
+so only the copy above shows that the new check catches it. The new checks
+have not been run on the synthesized or final netlist, and ``lock`` was not
+part of these runs.
 
 =====================================
 14 Bench Runs of the Review Faults

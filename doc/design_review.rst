@@ -176,24 +176,29 @@ D10   Fault V1. A list that missed a bus retries every  serious   The start bank
       about 600 resolves in the review's model.                   Cost: no cycle, and 2 flip-flops. The bench and   (``make review-runs``)
                                                                   the cycle model gave the same figures as before
                                                                   (994 cells and 2,902 copies per 1,000 cycles,
-                                                                  first copy 9, pause stop 5).
+                                                                  first copy 9, pause stop 5). The ``conflicts``
+                                                                  run holds a retried cell behind a stream in the
+                                                                  bank before its own, which it passes only when
+                                                                  the start reaches its bank within four tries.
 D11   Run 32, the first detailed route of the edge      serious   The readback registers load only on               ``registers``,
       floorplan. The crossings check found that the               ``access_valid``, which follows from the          ``reset_reg``,
       readback registers of D9 (``register_word_q``,              synchronized request, so the address has been     ``reset_core``,
       ``occupancy_read``, ``occupancy_value``) load               held for at least three core periods when they    ``limits``,
       in every core cycle from the ``clk_reg``                    load. Paths from ``clk_reg`` into them are        ``reset_core_reg_access``
       address, with no enable from the synchronized               bounded to two core periods, as into the          (``make review-runs``),
-      request. On the extracted database the path                 response register. Every source is still read     crossings check and
-      from address bit 3 through a buffer of fanout               as it stood in the access cycle. Cost: no         routed timing of the
-      48 and the occupancy select into                            cycle, and an enable on 44 flip-flops. The        next run
+      request. On the extracted database the path                 response register. Every source is still read as  crossings check and
+      from address bit 3 through a buffer of fanout               it stood in the access cycle. Cost: no cycle,     routed timing of the
+      48 and the occupancy select into                            and an enable on 44 flip-flops. The               next run
       ``occupancy_value`` missed its 941.18 ps bound              ``registers`` run now reads ``STAT_EMPTY``
-      by 48 ps at SS (8 endpoints).                               exactly 5,000 core cycles after writing it,
-                                                                  with both requests at the same phase of
-                                                                  ``clk_core``, so a read taken one cycle early
-                                                                  fails. No occupancy counter that the bench
-                                                                  reads changes in the cycle before its access,
-                                                                  so an inverted enable on ``occupancy_value``
-                                                                  is not caught.
+      by 48 ps at SS (8 endpoints).                               exactly 5,000 core cycles after writing it, with
+                                                                  both requests at the same phase of ``clk_core``,
+                                                                  so a read taken one cycle early fails. It also
+                                                                  reads ``HELD_0`` and ``OCC_45_0`` in turn while
+                                                                  a cell of that owner and class is charged in
+                                                                  every cycle. Each read must count the same
+                                                                  charges against the core edge that samples its
+                                                                  request, so an ``occupancy_value`` loaded one
+                                                                  cycle early reads one less.
 D12   Sign-off of run 32. The rtl check's optimizing    minor     The pointer carries the attribute                 synthesis of run 34's
       read of the RTL had not ended after 110 minutes.            ``fsm_encoding = "none"``, so it stays a plain    inputs (same netlist,
       State machine extraction took the round-robin               register. No function changes: the project's      byte for byte); bench,
@@ -490,3 +495,6 @@ cycle, and place the read at a known ``clk_core`` phase as the
 ``registers`` run does for ``STAT_EMPTY``, so that a value one cycle old
 reads one less. The review did not recompute timing, nor read the
 constraints or the crossings report.
+
+The ``registers`` run now makes that read, with each read of ``OCC_45_0``
+judged against reads of ``HELD_0`` instead of at a known phase (row D11).

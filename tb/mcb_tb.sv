@@ -164,6 +164,7 @@ module mcb_tb;
   // Clocks
   // ===========================================================================
   longint  core_cycle      = 0;
+  realtime core_edge_time  = 0.0;
   longint  reg_cycle       = 0;
   bit      pfc_clock_on    = 1'b1;
 
@@ -200,6 +201,7 @@ module mcb_tb;
 
   always @(posedge clk_core) begin
     core_cycle = core_cycle + 1;
+    core_edge_time = $realtime;
   end
 
   // ===========================================================================
@@ -837,8 +839,18 @@ module mcb_tb;
   // repeated over a sweep does not reach the error limit and stop the run.
   bit          reg_rules_counted = 1'b0;
 
+  // Core edges before the clk_reg edge that first samples a request. The
+  // count is marked unclear when that edge lies within 50 ps of a core edge,
+  // because the order of two coincident edges is then up to the simulator.
+  longint      reg_sample_edge  = 0;
+  bit          reg_sample_clear = 1'b0;
+
   always @(posedge clk_reg) begin : reg_side
     reg_cycle = reg_cycle + 1;
+    if (reg_req && !reg_req_before) begin
+      reg_sample_edge = core_cycle;
+      reg_sample_clear = $realtime - core_edge_time > 0.05 && $realtime - core_edge_time < 2.0 * core_half - 0.05;
+    end
     if (reg_ack_forced(reg_cycle) && reg_ack) begin
       fail("reg_ack high while the register domain is in reset");
     end
@@ -2132,6 +2144,7 @@ module mcb_tb;
   task automatic test_conflicts();
     logic [63:0] levels;
     int          flip;
+    int          worst_wait;
 
     bus_order_rotation();
     tail_passing_write();
@@ -2209,6 +2222,11 @@ module mcb_tb;
     set_pause('0, 0.6);
     wait_drain(10000, "toggling pause");
     check_quiet(1'b1, '0, "toggling pause");
+
+    // A stream whose pairs all lie in bank 0 stays one bank ahead of X, so X
+    // goes first only when the order starts at bank 1.
+    retried_cell_trials("retries behind bank 0", 4'b0001, 16, 12, worst_wait);
+    $display("note: retries behind bank 0, longest wait of cell X %0d cycles", worst_wait);
   endtask
 
   // ===========================================================================
@@ -2981,6 +2999,103 @@ module mcb_tb;
     end
   endtask
 
+  // Cells of one owner and class are taken in every cycle while every output
+  // is paused on their priority, so each charge reaches HELD_c and OCC_o_c at
+  // the same edge and nothing is credited or released. Every read counts the
+  // charges held in its access cycle, which lies a fixed number of core edges
+  // after the clk_reg edge that samples the request. The charges counted less
+  // the core edges before that clk_reg edge must therefore be the same for
+  // every read of either register. An OCC read one cycle stale gives one less.
+  task automatic occupancy_read_cycle();
+    localparam int OWNER    = 45;
+    localparam int PRIORITY = 6;
+    localparam int CELLS    = 560;
+    localparam int READS    = 4;
+    localparam int LEAD     = 24;
+    localparam int MARGIN   = 12;
+    string       what;
+    string       names [2];
+    bit          judged;
+    int          cls;
+    int          first_id;
+    int          index;
+    int          reads;
+    int          attempts;
+    int          reference_read;
+    longint      reference;
+    longint      charges;
+    longint      base [2];
+    logic [11:0] address [2];
+    logic [31:0] rdata;
+
+    what = "occupancy read cycle";
+    cls = prio_class_model[PRIORITY];
+    address[0] = ADDR_HELD + 12'(cls);
+    address[1] = addr_occ(OWNER, cls);
+    names[0] = $sformatf("HELD_%0d", cls);
+    names[1] = $sformatf("OCC_%0d_%0d", OWNER, cls);
+    for (int k = 0; k < 2; k++) begin
+      reg_read(address[k], rdata);
+      base[k] = longint'(rdata);
+    end
+    reg_write(addr_limit(cls), 32'd1000);
+    set_pause(priority_levels(PRIORITY, 8'hFF), 0.3);
+    wait_cycles(10);
+
+    // one cell taken in every cycle, the two registers read in turn
+    first_id = cell_header.size();
+    for (int i = 0; i < CELLS; i++) begin
+      send_cell(make_header(8'hFF, PRIORITY, OWNER));
+    end
+    wait_accepted_count(total_accepted + LEAD, 200);
+    reads = 0;
+    attempts = 0;
+    reference_read = -1;
+    reference = 0;
+    while (reads < READS && attempts < 2 * READS) begin
+      attempts++;
+      repeat (2) @(posedge clk_reg);
+      reg_read(address[reads % 2], rdata);
+      if (!reg_sample_clear) begin
+        continue;
+      end
+
+      // a charge must land in every cycle around the access
+      judged = 1'b1;
+      for (longint edge_number = reg_sample_edge - MARGIN; edge_number <= reg_sample_edge + MARGIN;
+           edge_number++) begin
+        index = first_id + int'(edge_number - cell_accept_edge[first_id]);
+        if (index < first_id || index >= cell_accept_edge.size() || cell_accept_edge[index] != edge_number) begin
+          fail($sformatf("%s: no cell taken at edge %0d, so the read of %s cannot be judged", what,
+                         edge_number, names[reads % 2]));
+          judged = 1'b0;
+          break;
+        end
+      end
+
+      charges = longint'(rdata) - base[reads % 2];
+      if (judged && reference_read < 0) begin
+        reference_read = reads % 2;
+        reference = charges - reg_sample_edge;
+      end else if (judged && charges - reg_sample_edge != reference) begin
+        fail($sformatf("%s: %s counts %0d charges at a request sampled after core edge %0d, where %s gives %0d",
+                       what, names[reads % 2], charges, reg_sample_edge, names[reference_read],
+                       reference + reg_sample_edge));
+      end
+      reads++;
+    end
+    if (reads < READS) begin
+      fail($sformatf("%s: %0d of %0d reads sampled clear of a core edge", what, reads, READS));
+    end
+    $display("note: %s, %0d reads of %s and %s judged, %0d left out at a core edge", what, reads, names[0],
+             names[1], attempts - reads);
+
+    set_pause('0, 0.6);
+    wait_drain(8000, what);
+    restore_thresholds(cls);
+    check_quiet(1'b0, 64'd1 << OWNER, what);
+  endtask
+
   task automatic test_registers();
     int          mapping [NUM_PRIORITIES];
     logic [31:0] rdata;
@@ -3124,6 +3239,7 @@ module mcb_tb;
     set_pause('0, 0.6);
     wait_drain(5000, "occupancy map");
     check_quiet(1'b0, sample_owners(), "occupancy map");
+    occupancy_read_cycle();
 
     // statistics against the bench, with empty cells and stalls
     gen_fanout_min = 1;
@@ -3326,7 +3442,7 @@ module mcb_tb;
   endtask
 
   // ===========================================================================
-  // Test: bus_starvation
+  // Retried cells: conflicts and bus_starvation
   // ===========================================================================
   // Reservation k of the allocator tries bank k mod 4 first, and each list
   // reserves its next pair when its half-1 cell is taken. The test counts the
@@ -3370,55 +3486,56 @@ module mcb_tb;
 
   // Cell X (priority 0, outputs 4 to 7) waits in bank 1 while outputs 4 to 7
   // are paused on priority 0. A stream for outputs 0 to 3 on priority 1 owns
-  // only reservations 2, 3 and 0 modulo 4, so its pairs lie in banks 2, 3 and
-  // 0. List 3 takes the other reservations and is read out before each trial.
-  // The stream readers are paused on priority 1 too, so that one pause change
-  // makes both groups request in the same cycle. Both then retry every four
-  // cycles, as does the bus-order start bank, and each trial lifts the pause
-  // in another phase modulo four.
+  // only the reservations whose slot is set in stream_slots, so its pairs lie
+  // in those banks. List 3 takes the other reservations and is read out before
+  // each trial. The stream readers are paused on priority 1 too, so that one
+  // pause change makes both groups request in the same cycle. Both then retry
+  // every four cycles, and each trial lifts the pause in another phase modulo
+  // four.
   //
-  // The specification bounds neither the retries nor the wait. The run holds
-  // every destined, unpaused reader to a copy within four of its resolves,
-  // three of them missed, which a start bank that met each bank once in four
-  // retries would give.
-  task automatic test_bus_starvation();
-    localparam int STREAM_CELLS = 150;
-    localparam int MAX_MISSES   = 3;
-    localparam int MAX_TRIALS   = 8;
+  // The start bank moves on by one bank between two tries of a reader, so X
+  // must be first in the order, and get its copies, within four resolves. The
+  // same bound holds for every copy of the stream.
+  task automatic retried_cell_trials(input string what, input logic [3:0] stream_slots,
+                                     input int stream_cells, input int max_trials, output int worst_wait);
+    localparam int MAX_MISSES = 3;
     logic [63:0] held;
     logic [3:0]  phases_seen;
     bit          sent;
     int          cells;
+    int          placed [2];
     int          stream_sent;
+    int          filler_start;
+    int          longest;
     bit          upper_sent;
     int          upper_id;
     int          waited;
     int          misses;
     int          worst_misses;
-    int          worst_wait;
     int          stream_worst;
     longint      refill_start;
     longint      resume_edge;
     longint      stream_seen [4];
     longint      stream_last [4];
     longint      copy_edge;
-    string       what;
 
-    what = "bus_starvation";
     for (int p = 0; p < NUM_PRIORITIES; p++) begin
-      list_sent[p] = 0;
+      list_sent[p] = int'(list_count[p]);
     end
     held = priority_levels(0, 8'hF0) | priority_levels(1, 8'h0F);
     worst_wait = 0;
     phases_seen = '0;
 
-    // first four cells of lists 0 and 1, in their reset pairs
+    // open and reserved pairs of list 0 in bank 1, of list 1 in the stream banks
     set_pause(priority_levels(0, 8'hF0), 0.3);
-    while (list_sent[0] < 4 || list_sent[1] < 4) begin
-      if (reservation_slot() == 1 && list_sent[0] < 4) begin
+    placed = '{0, 0};
+    while (placed[0] < 2 || placed[1] < 2) begin
+      if (reservation_slot() == 1 && placed[0] < 2) begin
         send_to_reservation(0, 8'h0F, cells);
-      end else if (reservation_slot() != 1 && list_sent[1] < 4) begin
+        placed[0]++;
+      end else if (stream_slots[reservation_slot()] && placed[1] < 2) begin
         send_to_reservation(1, 8'h0F, cells);
+        placed[1]++;
       end else begin
         send_filler();
       end
@@ -3428,24 +3545,21 @@ module mcb_tb;
     set_pause(held, 0.3);
     wait_cycles(10);
 
-    for (int trial = 0; trial < MAX_TRIALS && (trial < 4 || phases_seen != 4'hF); trial++) begin
+    for (int trial = 0; trial < max_trials && (trial < 4 || phases_seen != 4'hF); trial++) begin
       // X and the stream
       refill_start = core_cycle;
+      filler_start = list_sent[3];
       upper_sent = 1'b0;
       stream_sent = 0;
       if (list_sent[0] % 2 == 0) begin
         send_on_list(0, 8'hF0);
         upper_sent = 1'b1;
       end
-      while (!upper_sent || stream_sent < STREAM_CELLS) begin
-        if (reservation_slot() == 1) begin
-          if (!upper_sent) begin
-            send_on_list(0, 8'hF0);
-            upper_sent = 1'b1;
-          end else begin
-            send_filler();
-          end
-        end else if (stream_sent < STREAM_CELLS) begin
+      while (!upper_sent || stream_sent < stream_cells) begin
+        if (reservation_slot() == 1 && !upper_sent) begin
+          send_on_list(0, 8'hF0);
+          upper_sent = 1'b1;
+        end else if (stream_slots[reservation_slot()] && stream_sent < stream_cells) begin
           send_to_reservation(1, 8'h0F, cells);
           stream_sent += cells;
         end else begin
@@ -3459,9 +3573,10 @@ module mcb_tb;
       end
       upper_id = expected[4][0][0];
 
-      // Readers 4 to 7 step through every stream cell, one each four cycles,
-      // before the case stands.
-      while (core_cycle < refill_start + 4 * (stream_sent + 4) + 100) begin
+      // Readers 4 to 7 step through every stream and list 3 cell, one each
+      // four cycles on each list, before the case stands.
+      longest = (list_sent[3] - filler_start > stream_sent) ? list_sent[3] - filler_start : stream_sent;
+      while (core_cycle < refill_start + 4 * (longest + 4) + 100) begin
         @(posedge clk_core);
       end
       for (int o = 0; o < NUM_OUTPUTS; o++) begin
@@ -3539,7 +3654,6 @@ module mcb_tb;
       wait_cycles(10);
     end
 
-    $display("FIGURE bus_wait_cycles %0d", worst_wait);
     if (phases_seen != 4'hF) begin
       fail($sformatf("%s: the shared resolve fell in phases %b modulo four, not in all four", what,
                      phases_seen));
@@ -3547,6 +3661,13 @@ module mcb_tb;
     set_pause('0, 0.6);
     wait_drain(5000, what);
     check_quiet(1'b1, '0, what);
+  endtask
+
+  // The stream avoids bank 1 and changes bank from pair to pair.
+  task automatic test_bus_starvation();
+    int worst_wait;
+    retried_cell_trials("bus_starvation", 4'b1101, 150, 8, worst_wait);
+    $display("FIGURE bus_wait_cycles %0d", worst_wait);
   endtask
 
   // ===========================================================================
