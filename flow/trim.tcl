@@ -9,11 +9,13 @@
 #   - threshold swaps, whose cells have the same outline and pins as the cell
 #     they replace (the kit's three threshold libraries differ in their
 #     implant layers alone), so no wire changes;
-#   - delay buffers ahead of the leaves of the write port's head gate whose
-#     registers come about 60 ps before the mean clock arrival;
+#   - delay buffers ahead of the clock leaves whose port registers come more
+#     than leaf_early before the mean clock arrival;
 #   - hold buffers on the few endpoints left.
 # Only the nets of new cells, and of cells whose outline changed, are routed
-# again.
+# again. This session times the slow corner alone and hold is repaired in a
+# fast-corner session of its own (trim_hold.tcl), as sign-off times them
+# (corner_one.tcl gives the reason).
 
 set build $::env(BUILD_DIR)
 set flow  $::env(FLOW_DIR)
@@ -32,14 +34,13 @@ proc extract {tag db} {
 set spef [extract before $eco_db]
 
 read_db $eco_db
-source $flow/corners.tcl
+set corner_name slow
+source $flow/corner_one.tcl
 set_thread_count 8
 set ::clock_tree_built 1
 read_sdc $flow/../constraints/func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
-# One SPEF serves both corners; each corner reads it on its own.
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_spef $spef
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -108,91 +109,110 @@ proc at_threshold {master vt} {
 }
 
 # ------------------------------------------------------------------------------
-# Delay ahead of the head gate's early leaves
+# Delay ahead of early port leaves
 # ------------------------------------------------------------------------------
-# The head gate stands at the corner of its registers' box nearest the clock
-# pin (cts.tcl), and on run 35 the write port's head data registers came at
-# 238.6 to 267.9 ps at SS on sign-off's parasitics against a mean of 298.5 ps
-# over the clock's registers; the clocks check allows 5% of the period
-# (47.1 ps) either way for registers on port paths. The same gate clocks the
-# head owner and priority registers at about 290 ps, which launch the
-# accounting's limit paths, so a delay ahead of the whole gate (tried first:
-# +32.1 ps) took setup from -37.6 to -69.2 ps. A delay buffer goes instead
-# ahead of each leaf driver under the gate whose earliest register comes
-# more than leaf_early before the mean; of the candidates it takes the
-# smallest that brings that register within leaf_early of the mean.
+# The clocks check holds every register on a port path within 5% of the
+# period (47.1 ps) of the mean clock arrival, at every corner. On run 35 the
+# write port's head data registers came 31 to 60 ps early behind their clock
+# gate, and after the first trim four crossbar read registers 47.7 ps early.
+# A delay ahead of a whole gate also delays the registers that launch the
+# accounting's limit paths (tried first: setup -37.6 to -69.2 ps), so a
+# delay buffer goes ahead of each leaf driver whose earliest port register
+# comes more than leaf_early before the mean. Of the candidates it takes the
+# smallest that brings that register within leaf_early of the mean, keeps
+# the latest port register of the leaf within leaf_early after it and the
+# clock slew under 60 ps.
 set leaf_early 30.0
-set gate [$block findInst u_write_port.u_head_gate.u_icg]
-if {$gate eq "NULL"} {
-    error "trim: the head gate u_write_port.u_head_gate.u_icg is not in the database"
-}
 
-# The mean arrival over the clock's registers, as the port budgets count it.
-set total 0.0
-set count 0
-foreach pin [get_pins -hierarchical */CLK] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {![[$inst getMaster] isSequential]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq ""} continue
-    set total [expr {$total + $arrival}]
-    incr count
+# Latencies and mean as the SDC's port budgets count them (midway between
+# early and late), in ps.
+lassign [::clock_arrival::measure clk_core] clock_name latencies means
+if {[dict size $means] != 1} {
+    error "trim: no propagated mean arrival for clk_core"
 }
-if {$count == 0} {
-    error "trim: no register clock pin has an arrival"
+set clock_mean [expr {[lindex $means 1] * 1e12}]
+# The timer's names carry no escapes; the database's (and so the keys here)
+# escape the brackets of bus bits.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
 }
-set clock_mean [expr {$total / $count}]
-puts [format "trim: mean clock arrival %.1f ps at SS over %d registers" $clock_mean $count]
+set arrival   [dict create]
+set clock_pin [dict create]
+dict for {pin corners} $latencies {
+    set full [db_name [sta::get_full_name $pin]]
+    dict set arrival   [file dirname $full] [expr {[lindex $corners 1] * 1e12}]
+    dict set clock_pin [file dirname $full] [file tail $full]
+}
+puts [format "trim: mean clock arrival %.1f ps at SS over %d registers" $clock_mean [dict size $arrival]]
 
-# The database's names carry the timer's escapes already, so they serve as
-# patterns as they are.
-# Leaf drivers under the gate: buffers whose output net reaches registers.
-proc leaves_under {net} {
-    set leaves {}
-    set registers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isSequential]} {
-            lappend registers $inst
-        } elseif {[[$iterm getMTerm] getName] eq "A"} {
-            set out [[$inst findITerm Y] getNet]
-            if {$out ne "NULL"} {
-                lappend leaves {*}[leaves_under $out]
-            }
-        }
-    }
-    if {[llength $registers]} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend leaves [$iterm getInst]
-            }
-        }
-    }
-    return $leaves
+# Registers on port paths: ends of paths from the inputs, starts of paths to
+# the outputs.
+set port_registers [dict create]
+foreach path [find_timing_paths -path_delay max -from [all_inputs -no_clocks] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set name [db_name [get_full_name [get_property $path endpoint]]]
+    if {[string first / $name] < 0} continue
+    dict set port_registers [file dirname $name] 1
 }
-proc leaf_earliest {driver} {
-    set earliest ""
-    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {![[$inst getMaster] isSequential]} continue
-        set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-        if {$earliest eq "" || $arrival < $earliest} {
-            set earliest $arrival
-        }
+foreach path [find_timing_paths -path_delay max -to [all_outputs] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set name [db_name [get_full_name [get_property $path startpoint]]]
+    if {[string first / $name] < 0} continue
+    dict set port_registers [file dirname $name] 1
+}
+puts "trim: [dict size $port_registers] registers on port paths"
+
+# The leaf driver of each early port register of the clock.
+set leaf_registers [dict create]
+set early 0
+dict for {name time} $arrival {
+    if {![dict exists $port_registers $name] || $time >= $clock_mean - $leaf_early} continue
+    incr early
+    set inst [$block findInst $name]
+    set driver ""
+    foreach iterm [[[$inst findITerm [dict get $clock_pin $name]] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    return $earliest
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        puts "trim: $name is early at [format %.1f $time] ps, with no leaf buffer to delay"
+        continue
+    }
+    dict lappend leaf_registers [$driver getName] $name
+}
+puts "trim: $early early port registers under [dict size $leaf_registers] leaves"
+
+proc arrival_ps {register} {
+    return [get_property [get_pins "$register/[dict get $::clock_pin $register]"] arrival_max_rise]
 }
 
 set delayed_leaves 0
-foreach leaf [leaves_under [[$gate findITerm GCLK] getNet]] {
-    if {[$leaf getName] eq [$gate getName]} continue
-    set earliest [leaf_earliest $leaf]
-    if {$earliest eq "" || $earliest >= $clock_mean - $leaf_early} continue
-    set want [expr {$clock_mean - $leaf_early - $earliest}]
+dict for {leaf_name early_registers} $leaf_registers {
+    set leaf [$block findInst $leaf_name]
+    set registers {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[dict exists $port_registers $name] && [dict exists $arrival $name]} {
+            lappend registers $name
+        }
+    }
+    set first [lindex $registers 0]
+    set last  [lindex $registers 0]
+    foreach name $registers {
+        if {[dict get $arrival $name] < [dict get $arrival $first]} { set first $name }
+        if {[dict get $arrival $name] > [dict get $arrival $last]}  { set last $name }
+    }
+    set earliest [dict get $arrival $first]
+    set want  [expr {$clock_mean - $leaf_early - $earliest}]
+    set room  [expr {$clock_mean + $leaf_early - [dict get $arrival $last]}]
+    set start [arrival_ps $first]
+
+    # The tree's cells and nets are dont_touch for the resizer, not for this.
     set input [$leaf findITerm A]
     set feed  [$input getNet]
+    set leaf_kept [$leaf isDoNotTouch]
+    set feed_kept [$feed isDoNotTouch]
+    $leaf setDoNotTouch 0
+    $feed setDoNotTouch 0
     set name  trim_leaf_delay_$delayed_leaves
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_SL] $name]
     lassign [$leaf getLocation] lx ly
@@ -204,30 +224,43 @@ foreach leaf [leaves_under [[$gate findITerm GCLK] getNet]] {
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $input connect $net
+
     set best ""
     foreach candidate {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
                        HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R} {
         set master [$db findMaster $candidate]
         if {$master eq "NULL"} continue
         $buffer swapMaster $master
-        set shift [expr {[leaf_earliest $leaf] - $earliest}]
-        set slew [get_property [get_pins "[$leaf getName]/A"] slew_max]
-        if {$slew > 60.0} continue
+        set shift [expr {[arrival_ps $first] - $start}]
+        set slew [get_property [get_pins "$leaf_name/A"] slew_max]
+        if {$slew > 60.0 || $shift > $room} continue
         if {$best eq "" || ([lindex $best 1] < $want && $shift > [lindex $best 1]) ||
             ($shift >= $want && $shift < [lindex $best 1])} {
             set best [list $candidate $shift]
         }
     }
     if {$best eq ""} {
-        error "trim: no delay cell keeps the clock slew of [$leaf getName] under 60 ps"
+        $input disconnect
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm Y] disconnect
+        $input connect $feed
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        $leaf setDoNotTouch $leaf_kept
+        $feed setDoNotTouch $feed_kept
+        puts [format "trim: leaf %s left as it is, no delay cell keeps its clock slew under 60 ps and its latest port register within %.1f ps" \
+            $leaf_name $room]
+        continue
     }
     $buffer swapMaster [$db findMaster [lindex $best 0]]
-    puts [format "trim: leaf %s earliest %.1f ps, %s adds %.1f ps (wanted %.1f)" \
-        [$leaf getName] $earliest [lindex $best 0] [lindex $best 1] $want]
+    foreach object [list $leaf $buffer] { $object setDoNotTouch $leaf_kept }
+    foreach object [list $feed $net] { $object setDoNotTouch $feed_kept }
+    puts [format "trim: leaf %s, %d port registers, earliest %.1f ps, %s adds %.1f ps (wanted %.1f, room %.1f)" \
+        $leaf_name [llength $registers] $earliest [lindex $best 0] [lindex $best 1] $want $room]
     incr delayed_leaves
 }
-puts "trim: $delayed_leaves leaves under the head gate delayed"
-report_state head_delay
+puts "trim: $delayed_leaves leaves delayed"
+report_state leaf_delay
 
 # ------------------------------------------------------------------------------
 # Setup: threshold swaps alone
@@ -356,10 +389,61 @@ if {$left > 0} {
 }
 
 # ------------------------------------------------------------------------------
-# Hold
+# Hold at the fast corner
 # ------------------------------------------------------------------------------
-repair_timing -hold -hold_margin 6 -max_buffer_percent 1 -max_utilization 70
+# The repair runs on a copy of this database in a fast-corner session, and
+# its new buffers and connections are replayed here.
+set mid_db $build/trim/mcb_trim_setup.odb
+write_db $mid_db
+set mid_spef [extract setup $mid_db]
+set replay $build/trim/hold_replay.tcl
+file delete $replay
+exec env TRIM_DB=$mid_db TRIM_SPEF=$mid_spef TRIM_REPLAY=$replay \
+    openroad -no_init -exit $flow/trim_hold.tcl > $build/trim/hold.log 2>@1
+if {![file exists $replay]} {
+    error "trim: the hold session wrote no changes (trim/hold.log)"
+}
+
+proc trim_net {name type} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType $type
+}
+proc trim_inst {name master x y orient} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+proc trim_master {name master} {
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+proc trim_connect {name pin net} {
+    set iterm [[[ord::get_db_block] findInst $name] findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect [[ord::get_db_block] findNet $net]
+}
+proc trim_disconnect {name pin} {
+    [[[ord::get_db_block] findInst $name] findITerm $pin] disconnect
+}
+proc trim_port {name net} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    $bterm disconnect
+    $bterm connect [[ord::get_db_block] findNet $net]
+}
+proc trim_remove_inst {name} {
+    odb::dbInst_destroy [[ord::get_db_block] findInst $name]
+}
+proc trim_remove_net {name} {
+    odb::dbNet_destroy [[ord::get_db_block] findNet $name]
+}
+source $replay
 report_state hold
+
+# Hold buffers can lengthen slow paths that the fast session does not time.
+repair_timing -setup -sequence vt_swap -setup_margin 8 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+    -skip_size_down -skip_last_gasp -max_iterations 3000
+report_state setup_after_hold
 
 # ------------------------------------------------------------------------------
 # Footprints
@@ -476,9 +560,12 @@ write_def $build/final/mcb_final.def
 
 # The stage's own reading of the result, on a fresh extraction.
 set spef [extract after $build/final/mcb_final.odb]
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_spef $spef
 report_state after
 report_checks -path_delay max -group_path_count 20 -format end > $build/trim/setup_endpoints.rpt
-report_checks -path_delay min -group_path_count 20 -format end > $build/trim/hold_endpoints.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $build/trim/hold_endpoints_slow.rpt
 report_design_area
+exec env TRIM_DB=$build/final/mcb_final.odb TRIM_SPEF=$spef \
+    openroad -no_init -exit $flow/trim_hold.tcl > $build/trim/hold_after.log 2>@1
+puts "trim: fast corner after the route"
+puts [exec grep -A3 "timing before" $build/trim/hold_after.log]
