@@ -37,10 +37,12 @@ read_db $eco_db
 set corner_name slow
 source $flow/corner_one.tcl
 set_thread_count 8
+set_routing_layers -signal M2-M7 -clock M4-M7
+# The SDC picks the register that its port budgets count from when it is
+# read, so the extracted wires go in first.
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $flow/../constraints/func.sdc
-set_routing_layers -signal M2-M7 -clock M4-M7
-read_spef $spef
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -266,7 +268,7 @@ report_state leaf_delay
 # Setup: threshold swaps alone
 # ------------------------------------------------------------------------------
 # A margin covers the few nets that the route below takes up again.
-repair_timing -setup -sequence vt_swap -setup_margin 8 \
+repair_timing -setup -sequence vt_swap -setup_margin 12 \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
     -skip_size_down -skip_last_gasp -max_iterations 3000
 report_state setup
@@ -440,7 +442,7 @@ source $replay
 report_state hold
 
 # Hold buffers can lengthen slow paths that the fast session does not time.
-repair_timing -setup -sequence vt_swap -setup_margin 8 \
+repair_timing -setup -sequence vt_swap -setup_margin 12 \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
     -skip_size_down -skip_last_gasp -max_iterations 3000
 report_state setup_after_hold
@@ -559,13 +561,23 @@ write_db  $build/final/mcb_final.odb
 write_def $build/final/mcb_final.def
 
 # The stage's own reading of the result, on a fresh extraction.
+# The stage's own reading of the result, on a fresh extraction, in a
+# session for each corner.
 set spef [extract after $build/final/mcb_final.odb]
-read_spef $spef
-report_state after
-report_checks -path_delay max -group_path_count 20 -format end > $build/trim/setup_endpoints.rpt
-report_checks -path_delay min -group_path_count 20 -format end > $build/trim/hold_endpoints_slow.rpt
 report_design_area
-exec env TRIM_DB=$build/final/mcb_final.odb TRIM_SPEF=$spef \
-    openroad -no_init -exit $flow/trim_hold.tcl > $build/trim/hold_after.log 2>@1
-puts "trim: fast corner after the route"
-puts [exec grep -A3 "timing before" $build/trim/hold_after.log]
+
+# The route takes a few ps back from the paths near its changes (run 36:
+# +12.0 ps before it, -0.4 ps after), so the slow corner gets one more round
+# of threshold swaps on the extracted wires.
+file rename -force $build/final/mcb_final.odb $build/trim/mcb_routed.odb
+file rename -force $build/final/mcb_final.def $build/trim/mcb_routed.def
+exec env TRIM_DB=$build/trim/mcb_routed.odb TRIM_SPEF=$spef TRIM_CORNER=slow \
+    TRIM_SWAP_OUT=$build/final/mcb_final \
+    openroad -no_init -exit $flow/trim_hold.tcl > $build/trim/swap.log 2>@1
+puts [exec grep -A2 "after threshold swaps" $build/trim/swap.log]
+foreach corner {slow fast} {
+    exec env TRIM_DB=$build/final/mcb_final.odb TRIM_SPEF=$spef TRIM_CORNER=$corner \
+        openroad -no_init -exit $flow/trim_hold.tcl > $build/trim/after_$corner.log 2>@1
+    puts "trim: $corner corner after the route"
+    puts [exec grep -A5 "timing before" $build/trim/after_$corner.log]
+}

@@ -2,27 +2,51 @@
 # trim_hold.tcl : fast-corner hold repair session of the trim stage
 # ==============================================================================
 
-# Reads TRIM_DB with the SPEF TRIM_SPEF at the fast corner alone. With
-# TRIM_REPLAY set it repairs hold and writes the changes as a script that
-# trim.tcl replays on its own database; without, it only reports.
+# Reads TRIM_DB with the SPEF TRIM_SPEF at one corner alone (TRIM_CORNER,
+# fast by default). With TRIM_REPLAY set it repairs hold and writes the
+# changes as a script that trim.tcl replays on its own database; without,
+# it only reports.
 set build $::env(BUILD_DIR)
 set flow  $::env(FLOW_DIR)
 
 read_db $::env(TRIM_DB)
 set corner_name fast
+if {[info exists ::env(TRIM_CORNER)]} { set corner_name $::env(TRIM_CORNER) }
 source $flow/corner_one.tcl
 set_thread_count 8
+set_routing_layers -signal M2-M7 -clock M4-M7
+# The SDC picks the register that its port budgets count from when it is
+# read, so the extracted wires go in first.
+read_spef $::env(TRIM_SPEF)
 set ::clock_tree_built 1
 read_sdc $flow/../constraints/func.sdc
-set_routing_layers -signal M2-M7 -clock M4-M7
-read_spef $::env(TRIM_SPEF)
 
 puts "trim_hold: timing before"
+report_worst_slack -max
 report_worst_slack -min
+report_tns -max
 report_tns -min
+# Threshold swaps keep every wire, so the routed database takes them
+# without another route.
+if {[info exists ::env(TRIM_SWAP_OUT)]} {
+    # A swap reports its nets to the global router, which crashes in a
+    # session where the router has no state (SIGSEGV in addDirtyNet).
+    global_route -start_incremental
+    repair_timing -setup -sequence vt_swap -setup_margin 3 \
+        -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+        -skip_size_down -skip_last_gasp -max_iterations 3000
+    puts "trim_hold: timing after threshold swaps"
+    report_worst_slack -max
+    report_tns -max
+    write_db $::env(TRIM_SWAP_OUT).odb
+    write_def $::env(TRIM_SWAP_OUT).def
+    exit
+}
 if {![info exists ::env(TRIM_REPLAY)]} {
+    report_checks -path_delay max -group_path_count 20 -format end \
+        > $build/trim/setup_endpoints_$corner_name.rpt
     report_checks -path_delay min -group_path_count 20 -format end \
-        > $build/trim/hold_endpoints_fast.rpt
+        > $build/trim/hold_endpoints_$corner_name.rpt
     exit
 }
 
