@@ -128,7 +128,7 @@ $(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/droute/mcb_routed.odb
 
 $(BUILD)/trim/inputs.sha: FORCE | $(BUILD)/eco/mcb_eco.odb
 	@$(STAMP) $@ "" $(BUILD)/eco/mcb_eco.odb flow/corners.tcl \
-	    flow/trim.tcl flow/trim_hold.tcl flow/corner_one.tcl flow/extract.tcl \
+	    flow/trim.tcl flow/trim_hold.tcl flow/trim_swap.tcl flow/corner_one.tcl flow/extract.tcl \
 	    constraints/func.sdc
 
 # A stage prints the tail of its log when it fails. OpenROAD can end with

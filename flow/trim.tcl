@@ -571,10 +571,14 @@ report_design_area
 # of threshold swaps on the extracted wires.
 file rename -force $build/final/mcb_final.odb $build/trim/mcb_routed.odb
 file rename -force $build/final/mcb_final.def $build/trim/mcb_routed.def
+set swaps $build/trim/swaps.tcl
+file delete $swaps
 exec env TRIM_DB=$build/trim/mcb_routed.odb TRIM_SPEF=$spef TRIM_CORNER=slow \
-    TRIM_SWAP_OUT=$build/final/mcb_final \
+    TRIM_SWAP_OUT=$swaps \
     openroad -no_init -exit $flow/trim_hold.tcl > $build/trim/swap.log 2>@1
 puts [exec grep -A2 "after threshold swaps" $build/trim/swap.log]
+exec env TRIM_DB=$build/trim/mcb_routed.odb TRIM_SWAPS=$swaps TRIM_OUT=$build/final/mcb_final \
+    openroad -no_init -exit $flow/trim_swap.tcl > $build/trim/swap_apply.log 2>@1
 foreach corner {slow fast} {
     exec env TRIM_DB=$build/final/mcb_final.odb TRIM_SPEF=$spef TRIM_CORNER=$corner \
         openroad -no_init -exit $flow/trim_hold.tcl > $build/trim/after_$corner.log 2>@1
