@@ -115,22 +115,20 @@ scheduled groups. It is given below together with its spread.
 ==============================================  =========================  =========================
 ``clk_core`` figure                             SS                         FF
 ==============================================  =========================  =========================
-Mean arrival, registers outside the groups      348.1 ps                   235.4 ps
-Earliest and latest arrival, same registers     327.5 ps, 409.4 ps         216.3 ps, 298.8 ps
-Skew, same registers                            81.9 ps                    82.5 ps
-Port registers, farthest from the mean          within 47 ps               49.5 ps, 5 of 1,688 over
-                                                                           47 ps
-``clk_pfc`` and ``clk_reg`` insertion delay     to be measured on the      to be measured on the
-                                                final database             final database
+Mean arrival, registers outside the groups      302.8 ps                   213.1 ps
+Earliest and latest arrival, same registers     268.5 ps, 356.7 ps         183.1 ps, 253.0 ps
+Skew, same registers                            88.2 ps                    70.0 ps
+Port registers, farthest from the mean          33.2 ps                    38.2 ps
+``clk_pfc`` mean arrival, sign-off's measure    80.2 ps                    56.2 ps
+``clk_reg`` mean arrival, sign-off's measure    71.3 ps                    48.3 ps
 ==============================================  =========================  =========================
 
 The figures are late arrivals with the constraints' 5 % derate, from
 ``make clock_report`` and sign-off's port-skew check on the parasitics that
-sign-off extracted from run 32's final database (runs/r15), which is not
-signed off. Its tree misses the specification's limits of 350 ps insertion
-delay and 80 ps skew, and the port registers miss sign-off's 5 % of the
-period at FF. The tree that replaces it (runs/r14) has not yet been
-extracted, and the figures will change with it.
+sign-off extracted from run 36's final database (runs/r18), which passes
+sign-off. Its tree misses the specification's limits of 350 ps insertion
+delay and 80 ps skew at SS, while the port registers are within sign-off's
+5 % of the period at every corner.
 
 4.2 Scheduled groups
 ====================
@@ -141,11 +139,11 @@ above, but they shift the block's hold and setup margins between corners.
 Their offsets from the mean are given below.
 
 ==============  =========  ===========================  ===========================
-Group           Intended   Achieved at SS (run 32)      Achieved at FF (run 32)
+Group           Intended   Achieved at SS (run 36)      Achieved at FF (run 36)
 ==============  =========  ===========================  ===========================
-``sram_bank``   0 ps       -6.6 ps                      +5.1 ps
-``desc_write``  +120 ps    +116.7 ps                    +58.2 ps
-``accounting``  +120 ps    +120.0 ps                    +58.8 ps
+``sram_bank``   0 ps       -1.2 ps                      -5.1 ps
+``desc_write``  +120 ps    +125.7 ps                    +71.6 ps
+``accounting``  +120 ps    +120.3 ps                    +69.4 ps
 ==============  =========  ===========================  ===========================
 
 ===============

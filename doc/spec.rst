@@ -742,18 +742,18 @@ entered in the table below.
 ==============  =========  ==================  ==================
 Group           Intended   Achieved at SS      Achieved at FF
 ==============  =========  ==================  ==================
-``sram_bank``   0 ps       -6.6 ps             +5.1 ps
-``desc_write``  +120 ps    +116.7 ps           +58.2 ps
-``accounting``  +120 ps    +120.0 ps           +58.8 ps
+``sram_bank``   0 ps       -1.2 ps             -5.1 ps
+``desc_write``  +120 ps    +125.7 ps           +71.6 ps
+``accounting``  +120 ps    +120.3 ps           +69.4 ps
 ==============  =========  ==================  ==================
 
 The achieved offsets are the mean arrival of each group less the mean of the
 registers outside the groups, from ``make clock_report`` on the parasitics
-that sign-off extracted from run 32's final database (runs/r15), which is
-not signed off. Within each group the arrivals spread from -55.0 to
-+63.3 ps (``sram_bank``) and from 98.5 to 141.5 ps (``accounting``) at SS. The
+that sign-off extracted from run 36's final database (runs/r18), which
+passes sign-off. Within each group the arrivals spread from -32.5 to
++27.4 ps (``sram_bank``) and from 99.4 to 138.4 ps (``accounting``) at SS. The
 branches are built at the slow corner, so the fast-corner offsets are about
-half.
+60% of the slow ones.
 
 The offsets cost time on the paths that leave a late group for a nominal
 one. The bypass count into the resolve cycle and into the credit loses
@@ -937,8 +937,7 @@ The macros draw 69% of the current on 29% of the area, and the four
 descriptor macros, which stand in one column across the middle of the core,
 draw 45 µA/µm², 25 times the mean of the standard cells.
 
-The sign-off run of run 32, the first of the edge floorplan, gives
-117.4 mW at TT on the workload. Its split by ``scripts/power_split.py`` is
+The sign-off run of run 36 gives 121.8 mW at TT on the workload. Its split by ``scripts/power_split.py`` is
 given below. The macros' part rests on their typical views and the assumed
 full-rate power of the limits file (9.0 mW a cell-store macro and 3.0 mW a
 descriptor macro), so it is an estimate.
@@ -947,11 +946,11 @@ descriptor macro), so it is an estimate.
 Part                 Internal    Switching   Leakage     Total
                      (mW)        (mW)        (mW)        (mW)
 ===================  ==========  ==========  ==========  ==========
-Macros               82.32       1.14        1.031       84.49
-Clock network        7.64        4.35        0.065       12.05
-Registers            10.24       0.57        0.029       10.84
-Other logic          3.15        6.72        0.142       10.02
-Block                103.35      12.79       1.267       117.40
+Macros               82.32       1.19        1.031       84.54
+Clock network        2.09        1.42        0.011       3.52
+Registers            10.23       0.56        0.031       10.82
+Other logic          12.66       10.05       0.229       22.94
+Block                107.30      13.22       1.302       121.82
 ===================  ==========  ==========  ==========  ==========
 
 8.4.2 Layer resistance

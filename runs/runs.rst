@@ -78,6 +78,8 @@ decided something are in this folder.
    35    29be933    detailed route      -93.4       -4.56      -6.0    -          0       24,584        r16
    35    29be933    ECO, sign-off       -37.6       -0.78      -19.5   -          0       24,612        r16
    35    c380164    trim, sign-off      -23.1       -0.37      +5.8    -          0       24,614        r17
+   36    dbeaffe    trim, sign-off      -4.9        -0.02      +6.3    -          0       24,617        r18
+   36    9856079    trim, sign-off      +5.17       0.0        +6.3    -          0       24,617        r18
    ====  =========  ==================  ==========  =========  ======  =========  ======  ============  =========
 
 The cell area of a synthesis run is the standard cells alone. The area at
@@ -159,4 +161,7 @@ repair, -20.4 ps after the first round and -2.8 ps after the second, with
 no overflow. Its detailed route (six passes, 41 minutes) gives the ECO stage's
 extraction before repair, with hold at FF; its last row is sign-off's run
 at commit 29be933 (setup at SS with the TNS of the failing endpoints, and
-the worst hold, at FF in ``func``), with the flow of that commit.
+the worst hold, at FF in ``func``), with the flow of that commit. Run 36 is the committed flow from synthesis
+in an empty build folder; it repeats run 35 exactly through the ECO stage,
+and its rows are the trim stage's sign-off runs (record r18). The second,
+at commit 9856079, gave SIGNOFF PASS.

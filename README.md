@@ -12,8 +12,8 @@ SRAM and accounting loops.
 
 ![Routed mcb, units coloured](doc/layout_routed.png)
 
-The picture is the final database of run 35 (`runs/runs.rst`, records
-runs/r16 and runs/r17) after its detailed route, timing ECO and trim stage, drawn by
+The picture is the final database of run 36 (`runs/runs.rst`, record
+runs/r18) after its detailed route, timing ECO and trim stage, drawn by
 `scripts/layout_dump.tcl` and `scripts/layout_picture.py`. Macros are dark
 grey, accounting red, write port orange, cell writer yellow, cell write
 registers olive, readers blue, crossbar green and the register port violet.
@@ -26,39 +26,47 @@ floorplan.
 
 ## Status
 
-The design is **not signed off**. The last sign-off run is `signoff run
-signoff/mcb.toml -j 8 --record` at commit c380164 on the final database of
-run 35 after the trim stage (`flow/trim.tcl`, record runs/r17): run 34's
-synthesis and placement, the clock tree of d5b9d69, the route stage, a
-detailed route with no violation, the timing ECO, and the trim stage's
-threshold swaps, delayed head leaves, three far-load buffers and eight hold
-buffers, routed again with no violation. It gave **SIGNOFF OPEN**: 26 checks
-pass, among them `electrical`, `rtl`, `crossings`, `routing`, `drc`, `lvs`,
-`ir`, `power`, `gatesim`, `equiv`, `bench`, `coverage` and `mutants`;
-`slack` and `clocks` are open, each on its row in `signoff/pending`:
+The design is **signed off** by the project's sign-off command. The
+sign-off run is `signoff run signoff/mcb.toml -j 8 --record` (from `make
+signoff`) at commit 9856079 on the final database of run 36
+(`runs/runs.rst`, record runs/r18): the committed flow from synthesis in an
+empty build folder, through the clock tree, route stage, detailed route,
+timing ECO and the trim stage. The trim stage's last two sessions (the
+threshold swaps after its route) were added after its route had run, and
+were run by hand on that routed database with the stage's stamp written
+again (record r18); a run from an empty build folder has not repeated it
+since. It gave **SIGNOFF PASS** with 28 checks
+passed, among them `slack`, `clocks`, `electrical`, `rtl`, `routing`,
+`drc`, `lvs`, `ir`, `power`, `gatesim`, `equiv`, `bench`, `coverage` and
+`mutants`:
 
 ```
-OPEN  slack   setup -23.1 ps at SS on 28 endpoints, all from the input wr_header[11];
-              hold passes in func and shift at every corner (+5.8 ps)
-OPEN  clocks  port skew 47.7 ps at SS (limit 47.1) on 4 crossbar read data registers
-SIGNOFF OPEN mcb (not signed off): 26 passed; open: slack, clocks
+PASS  slack        42 of 42 items passed (setup +5.17 ps at SS, hold +6.31 ps at FF)
+PASS  clocks       22 of 22 items passed (port skew 33.2 ps at SS, limit 47.1)
+PASS  electrical   13 of 13 items passed
+SIGNOFF PASS mcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-The causes are in record r17: the flow's sessions load the slow and fast
-corners together, so the SDC's input budgets count from another register
-than in sign-off's one-corner sessions, 33 ps earlier; and the crossbar's
-rd3 read registers come 47.7 ps before the mean. `make checks` passes
-(hold buffers 6.08%, SLVT 10.82%). `make clock_report` and `make views
-check-views` on this database were started at the end of the session and
-their results were not read; the clock report's row in `signoff/pending`
-still gives run 35's figures before the trim stage (insertion 356.9 ps,
-skew 101.0 ps). `make review-runs` was not run again (RTL unchanged); it
-failed V2 and V3 at c0fefa8.
+The project's own targets are not all met, so `signoff/pending` still has
+three rows, and release 1.0 has not been made:
+
+- The clock report misses the core tree's insertion delay (356.7 ps
+  against 350 ps) and skew outside the groups (88.2 ps against 80 ps) at
+  SS on sign-off's parasitics. The scheduled offsets are met.
+- The design review's bench runs V2 (`workload_one_priority`) and V3
+  (`pause_recovery`) fail on the frozen RTL.
+
+The project's own checks ran on the same database in `make signoff`:
+`make checks` passes (scan shift through 18 chains, four-state reset, hold
+buffers 6.08% of area, SLVT 11.00% of cells, scan order, scan mux),
+`make clock_report` fails as above, and `make review-runs` passes four runs
+and fails V2 and V3. `make views check-views` builds the hand-off views from
+the final database and reads them back (pass).
 
 Row D12 keeps the pause request's round-robin pointer from state machine
 extraction, which had stopped the `rtl` check's read for over 110 minutes;
 the project's netlist is the same byte for byte, and the check now passes
-in 1,074 s. The function checks below are from the same sign-off run, on
+in 869 s in the sign-off run of 9856079. The function checks below are from that run, on
 the RTL of this commit:
 
 ```
@@ -83,7 +91,7 @@ D11 after it was merged (section 4). The outline fixed at freeze is a locked goa
 | Core | 304.128 x 138.240 | 42,042.7 |
 
 The table gives each target against what was measured and the run that
-measured it. "Sign-off run" is the sign-off run of run 35 with the trim stage at c380164.
+measured it. "Sign-off run" is the sign-off run of run 36 at commit 9856079, which gave SIGNOFF PASS. Run 36 repeats run 35 exactly through the ECO stage, so the figures of the earlier stages name run 35.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -92,7 +100,7 @@ measured it. "Sign-off run" is the sign-off run of run 35 with the trim stage at
 | Acceptance to first copy, no contention | <= 11 cycles | 9 | bench `test=latency`, sign-off run |
 | Paused output, last new copy | <= 6 cycles | 5 (design bound 6) | bench `test=pause`, sign-off run |
 | Coverage, lines and branches | >= 90% | 100%, 100% | sign-off run |
-| Mutants, all and control | >= 85%, >= 70% | 29 of 30, 19 of 20; survivors listed below | sign-off run |
+| Mutants, all and control | >= 85%, >= 70% | 29 of 30, 20 of 20; the survivor is listed below | sign-off run |
 | Fairness at the ports (interface specification, section 3.1) | last copy within 2(k - 1) cycles of the first | 6 cycles worst for k = 4, met | bench `test=fairness`, sign-off run |
 | Review fault runs (design review, sections 2 to 4) | pass | `bus_starvation`, `reset_pfc_paused`, `reset_core_reg_access` and `reset_core_reg_changing_fields` pass; `workload_one_priority` (250 and 499 cells per 1,000 cycles) and `pause_recovery` (915 cells, 2,742 copies) fail | `make review-runs` on run 32's RTL and on 2dfe028 |
 | Instances, planned about 74,000 synthesized and 93,000 after scan, tree and repair (specification section 11) | at most 96,000 | 74,532 synthesized | run 34, sign-off run |
@@ -102,14 +110,14 @@ measured it. "Sign-off run" is the sign-off run of run 35 with the trim stage at
 | Setup on global-route parasitics after repair, entry to detailed route | within about 20 ps | -2.8 ps, TNS -0.01 ns, met | run 35 |
 | Detailed route violations | 0 | 0 after six passes (29,657 after the first), 41 min on 12 threads; 0 again after the ECO (eight passes) | run 35, record r16 |
 | DRC, LVS, routing | pass | pass | sign-off run |
-| Setup, extracted, SS | >= 0 | -23.1 ps, 28 endpoints (0.37 ns in all), input wr_header[11] (run 35 before the trim stage: -37.6 ps, accounting) | sign-off run |
-| Hold, extracted, every corner | >= 0 | +5.8 ps, met in `func` and `shift` | sign-off run |
-| Core insertion delay / skew outside groups, SS | <= 350 / 80 ps | 356.9 / 101.0 ps on sign-off's parasitics, missed (placement estimates: 318.1 / 60.3 ps) | sign-off run with `make clock_report` |
-| Scheduled offsets within 20 ps of intent, SS | sram_bank 0, desc_write +120, accounting +120 | +3.7, +130.5, +125.1 ps on sign-off's parasitics, met (FF: -2.3, +74.3, +72.1 ps) | same |
-| Clock slew at TT, port-register skew | <= 60 ps, <= 47 ps | clock slew met; port skew 47.7 ps at SS on 4 crossbar read registers, missed (TT met; run 35 before the trim stage: 59.9 ps) | sign-off run |
+| Setup, extracted, SS | >= 0 | +5.17 ps, met (run 36 after the ECO: -37.6 ps) | sign-off run |
+| Hold, extracted, every corner | >= 0 | +6.31 ps at FF, met in `func` and `shift` | sign-off run |
+| Core insertion delay / skew outside groups, SS | <= 350 / 80 ps | 356.7 / 88.2 ps on sign-off's parasitics, missed (placement estimates: 318.1 / 60.3 ps) | sign-off run with `make clock_report` |
+| Scheduled offsets within 20 ps of intent, SS | sram_bank 0, desc_write +120, accounting +120 | -1.2, +125.7, +120.3 ps on sign-off's parasitics, met (FF: -5.1, +71.6, +69.4 ps) | same |
+| Clock slew at TT, port-register skew | <= 60 ps, <= 47 ps | 29.3 ps; 33.2 ps at SS, 38.2 ps at FF, met | sign-off run |
 | Slew and capacitance | <= 0.32 ns, <= 23.04 fF | met | sign-off run |
 | Static IR drop per rail | <= 3% | 2.05% VDD, 1.81% VSS, met | sign-off run |
-| Hold buffers under 10% of cell area, SLVT at most 35% | < 10%, <= 35% | 6.08% of area, 10.82% of cells | `make checks` on run 35 after the trim stage |
+| Hold buffers under 10% of cell area, SLVT at most 35% | < 10%, <= 35% | 6.08% of area, 11.00% of cells | `make checks` on run 36's final database |
 | Power on the workload, TT | figure | 121.8 mW: macros 84.5 (48.0 of it the full-rate power assumed for them), clock network 3.5, registers 10.8, other logic 22.9; internal 107.3, switching 13.2, leakage 1.3 (`scripts/power_split.py`); the macros' part is an estimate, since their views are typical only and their power is assumed | sign-off run |
 
 ## What is closed and what is open
@@ -117,7 +125,7 @@ measured it. "Sign-off run" is the sign-off run of run 35 with the trim stage at
 Closed at the commit of this README:
 - All units of the plan at full size, L = 2 lossless classes. The planned
   size is corrected to what L = 2 gives (specification section 11).
-- The bench, coverage, mutants (29 of 30, 19 of 20), `rtl`, `equiv` and
+- The bench, coverage, mutants (29 of 30, 20 of 20), `rtl`, `equiv` and
   `crossings` pass in the sign-off run at 29be933 on the RTL of row D12.
   The fairness bound at the ports and the idle value of `rdN_output` are
   specified and tested.
@@ -125,42 +133,48 @@ Closed at the commit of this README:
   requirements and the specification (design review, sections 2 to 4).
   Faults V1, V4, V5 are closed, and the failing cases of V6 and V7 do not
   arise in the RTL (their bench runs pass). Row D12 is an attribute only.
+- Sign-off: SIGNOFF PASS on run 36 at 9856079, every check in `func` and
+  `shift` at SS, TT and FF.
 - The edge floorplan routes: global routing ends with no overflow, and the
-  detailed routes of runs 32 and 35 converged to no violation, as did the
-  ECO's. Sign-off's routing, DRC, LVS, IR and power checks pass on run 35.
+  detailed routes of runs 32, 35 and 36 converged to no violation, as did
+  the ECO's and the trim stage's.
 - The power grid sized from its budget (specification section 8.4) passes
   sign-off at 2.05% and 1.81%.
-- Clock slew at TT and the scheduled offsets pass on run 35's extracted
-  database.
-- Hand-off views of a routed database are built and read back
-  (`make views check-views` pass on run 35's final database).
+- Clock slew at TT, port-register skew and the scheduled offsets pass on
+  run 36's extracted database.
+- Hand-off views of the signed-off database are built and read back
+  (`make views check-views` pass on run 36's final database).
 
 Open:
-- Not signed off: setup -23.1 ps at SS on the wr_header[11] input paths and
-  port skew 47.7 ps on four crossbar read registers, each in
-  `signoff/pending` with its cause (record r17).
-- The tree of d5b9d69 misses insertion (356.9 ps) and skew (101.0 ps) on
-  extracted parasitics, having met both at placement estimates (318.1 and
-  60.3 ps).
+- The tree of d5b9d69 misses insertion (356.7 ps) and skew (88.2 ps) on
+  sign-off's parasitics of run 36, having met both at placement estimates
+  (318.1 and 60.3 ps). The latest registers sit behind the cell store's
+  stage gate, on a branch whose routed wires are much slower than their
+  placement estimate (record r18).
+- The stages before the trim stage read the SDC ahead of their parasitics
+  and load both corners together, so their port budgets count from another
+  register than sign-off's; the trim stage does neither (record r18).
 - The ECO's route takes up every net within 2 um of a changed cell to get
   past a pin without access point (DRT-1231); that reroute undoes part of
   its repair. Repair moves that buffer or clone are off in the ECO, since
   the resizer crashed or stopped in them on this database.
-- The bench does not catch an inverted enable on `occupancy_value` (design
-  review, row D11).
 - Design review faults V2 (a list steps once in four cycles, so one
   priority carries 250 cells per 1,000 cycles) and V3 (the rate after a long
   pause of one output stays at 915 cells) are open in the RTL, with their
   bench runs listed in `signoff/pending`. The register port still starts an
   access during a core reset, and a reset can cut the first done level to
   one core cycle (design review, row V6).
-- Two mutants survive: the bus-order start after reset, which the
-  specification leaves free, and bit 0 of the bus-order phase counter held
-  at 1, which `bus_starvation` does not catch.
+- One mutant survives: the bus-order start value after reset, which the
+  specification leaves free, since any start gives the same order four
+  cycles later (checks, section 13.5). Bit 0 of the bus-order phase counter
+  held at 1, a survivor before, is now caught by the `conflicts` run, and an
+  inverted `occupancy_value` enable (design review, row D11) by the
+  `registers` run; each new check was seen to fail on a faulty copy of the
+  RTL.
 - `rdN_priority` has no specified value while `rdN_valid` is low.
-- The offsets table of specification section 7 and the integration notes
-  still give run 32's figures (the table above has run 35's); they and
-  release 1.0 wait for a layout that passes.
+- Release 1.0 has not been made: it needs a `make signoff` from a clean
+  checkout and an empty build folder, and the project's own targets above
+  are still open.
 
 ## Tools
 
