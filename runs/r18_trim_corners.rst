@@ -15,8 +15,8 @@ port skew at 47.7 ps on four crossbar read registers. The input budgets
 count from the register that ``at_mean_arrival`` picks while the SDC is
 read, and two things moved that register in the flow:
 
-- The trim session loaded the slow and fast corners together, and the
-  ``at_mean_arrival`` then takes the register nearest the mean at both.
+- The trim session loaded the slow and fast corners together, and
+  ``at_mean_arrival`` then picks the register nearest the mean at both.
 - Every stage reads the SDC ahead of its parasitics, so the register is
   picked from arrivals without wires. In the first trim of this run, with
   the slow corner alone but the SPEF read after the SDC, the stage read
