@@ -11,6 +11,8 @@
 #     implant layers alone), so no wire changes;
 #   - delay buffers ahead of the clock leaves whose port registers come more
 #     than leaf_early before the mean clock arrival;
+#   - a repeater for the far loads of a long routed clock wire on the way to
+#     the latest registers;
 #   - hold buffers on the few endpoints left.
 # Only the nets of new cells, and of cells whose outline changed, are routed
 # again. This session times the slow corner alone and hold is repaired in a
@@ -263,6 +265,121 @@ dict for {leaf_name early_registers} $leaf_registers {
 }
 puts "trim: $delayed_leaves leaves delayed"
 report_state leaf_delay
+
+# ------------------------------------------------------------------------------
+# Late branches: a repeater on long routed clock wires
+# ------------------------------------------------------------------------------
+# The project's clock report holds the registers of clk_core outside the
+# scheduled groups to an insertion delay of 350 ps and a skew of 80 ps at SS.
+# On run 36 its 30 latest registers (343 to 357 ps) sat behind one net of
+# the cell store's stage gate, a BUFx24 whose four loads stand up to 85 um
+# from it. The router took its west branch 36 um north over the macros and
+# back, 160 um of wire, so its far loads saw 54 to 58 ps of wire and 165 to
+# 176 ps of slew at SS where placement had estimated 14 ps (record r18). The
+# tree stage sees only placement estimates; here the routed wires are known.
+# Every clock net on the way to a register later than late_limit, whose
+# routed wire to a load takes more than wire_limit, gets a repeater for
+# those far loads alone, halfway from its driver to their centre, unless
+# every load of the net is far (a repeater would then only add a stage).
+# wire_limit is about a stage and a half of the tree (a BUFx24 at SS takes
+# about 25 ps); late_limit leaves 15 ps under the report's 350.
+set late_limit 335.0
+set wire_limit 40.0
+set late_cell  BUFx24_ASAP7_75t_SL
+# Register names of the scheduled groups, as the SDC defines them
+set group_patterns {u_cell_store.*cell_wreg* u_desc_store.*desc_wreg* u_desc_store.*bypass*
+                    u_accounting.*occupancy* u_accounting.*at_limit*}
+
+proc pin_arrival {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [get_property $pin arrival_max_rise]
+}
+
+set late_registers 0
+set far_loads [dict create]
+dict for {name time} $arrival {
+    set grouped 0
+    foreach pattern $group_patterns {
+        if {[string match $pattern $name]} { set grouped 1 }
+    }
+    if {$grouped || [arrival_ps $name] <= $late_limit} continue
+    incr late_registers
+    set load [[$block findInst $name] findITerm [dict get $clock_pin $name]]
+    while {1} {
+        set net [$load getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set wire [expr {[pin_arrival $load] - [pin_arrival $driver]}]
+        if {$wire > $wire_limit} {
+            set key [$net getName]
+            if {![dict exists $far_loads $key] || [lsearch -exact [dict get $far_loads $key] $load] < 0} {
+                dict lappend far_loads $key $load
+            }
+        }
+        set next [[$driver getInst] findITerm A]
+        if {$next eq "NULL"} { set next [[$driver getInst] findITerm CLK] }
+        if {$next eq "NULL"} break
+        set load $next
+    }
+}
+puts [format "trim: %d registers of clk_core outside the groups after %.1f ps at SS" $late_registers $late_limit]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set late_repeaters 0
+dict for {net_name loads} $far_loads {
+    set net    [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    set inputs 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr inputs }
+    }
+    set wires [lmap load $loads {format %.1f [expr {[pin_arrival $load] - [pin_arrival $driver]}]}]
+    if {[llength $loads] >= $inputs} {
+        puts "trim: net $net_name, all $inputs loads far ($wires ps), left as it is"
+        continue
+    }
+    lassign [centre [$driver getInst]] dx dy
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+        lassign [centre [$load getInst]] lx ly
+        set sx [expr {$sx + $lx}]
+        set sy [expr {$sy + $ly}]
+    }
+    set x [expr {round(($dx + $sx / [llength $loads]) / 2.0)}]
+    set y [expr {round(($dy + $sy / [llength $loads]) / 2.0)}]
+
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set name   trim_late_branch_$late_repeaters
+    set master [$db findMaster $late_cell]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_clk]
+    $out setSigType CLOCK
+    foreach load $loads {
+        set inst [$load getInst]
+        set inst_kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $load disconnect
+        $load connect $out
+        $inst setDoNotTouch $inst_kept
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    foreach object [list $net $out] { $object setDoNotTouch $kept }
+    $buffer setDoNotTouch [[$driver getInst] isDoNotTouch]
+    puts [format "trim: net %s, %d of %d loads far (%s ps); %s at (%.1f, %.1f) um drives them" \
+        $net_name [llength $loads] $inputs [join $wires {, }] $late_cell \
+        [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    incr late_repeaters
+}
+puts "trim: $late_repeaters late branches repeated"
+report_state late_branch
 
 # ------------------------------------------------------------------------------
 # Setup: threshold swaps alone
