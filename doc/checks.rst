@@ -156,6 +156,22 @@ Cell mix       107,677 cells, 24,115 hold buffers of 1,758.06 um2, 13.55 %
                of 12,970 um2 (FAIL, limit 10 %), SLVT 11.03 % of cells
 =============  ===========================================================
 
+The final database of run 37, the release run (runs/r19), gave the results
+below in ``make signoff``.
+
+=============  ===========================================================
+Check          Result on the final database of run 37
+=============  ===========================================================
+Scan shift     18 chains, 10,329 flops, none outside a chain, chains 0 to
+               15 of 636 or 637 flops, chain 16 of 64, chain 17 of 85,
+               every bit as expected
+Reset          no control output unknown in 400 core cycles
+Cell mix       hold buffers 744.24 um2, 6.08 % of area (limit 10 %), SLVT
+               11.00 % of cells (limit 35 %)
+Scan order     pass
+Scan mux       36 SDFH cells, 90 ICG cells, no failure
+=============  ===========================================================
+
 ==============
 8 Failure Runs
 ==============
@@ -273,6 +289,22 @@ Skew                                   69.7 ps       64.2 ps
 ``accounting`` offset (1,664 flops)    -5.9 ps       -4.3 ps
 Macro clock pins reached by the tree   0 of 12       0 of 12
 Verdict                                FAIL          FAIL
+=====================================  ============  ============
+
+On the parasitics that sign-off extracted from the final database of run
+37, the release run (runs/r19), the report passes:
+
+=====================================  ============  ============
+Figure                                 SS            FF
+=====================================  ============  ============
+Registers outside the groups           6,045         6,045
+Insertion delay, mean and latest       302.6, 345.9  212.9, 235.5
+                                       ps            ps
+Skew                                   78.4 ps       52.4 ps
+``sram_bank`` offset (2,416 flops)     -1.0 ps       -4.9 ps
+``desc_write`` offset (184 flops)      +125.9 ps     +71.8 ps
+``accounting`` offset (1,547 flops)    +120.5 ps     +69.6 ps
+Verdict                                PASS          PASS
 =====================================  ============  ============
 
 9.4 Failure Runs

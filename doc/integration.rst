@@ -17,11 +17,10 @@ M9 straps. Its function, ports and registers are specified in the
 Moccasin-MCB Multicast Cell Buffer: Specification and the Moccasin-MCB
 Multicast Cell Buffer: Interface Specification.
 
-The block is not signed off. Every figure below names the run that measured
-it. A row marked "to be measured on the final database" has no recorded
-figure yet, and is filled from the final database of the signed-off run.
-The views of section 10, in their present form, have not yet been built
-from a routed database.
+Release 1.0 of the block is signed off: its final database, from run 37
+(runs/r19), gave SIGNOFF PASS. Every figure below names the run that
+measured it. The views of section 10 are built by ``make views`` from that
+database.
 
 =====================
 2 Outline and Layers
@@ -115,19 +114,19 @@ scheduled groups. It is given below together with its spread.
 ==============================================  =========================  =========================
 ``clk_core`` figure                             SS                         FF
 ==============================================  =========================  =========================
-Mean arrival, registers outside the groups      302.8 ps                   213.1 ps
-Earliest and latest arrival, same registers     268.5 ps, 356.7 ps         183.1 ps, 253.0 ps
-Skew, same registers                            88.2 ps                    70.0 ps
-Port registers, farthest from the mean          33.2 ps                    38.2 ps
+Mean arrival, registers outside the groups      302.6 ps                   212.9 ps
+Earliest and latest arrival, same registers     267.6 ps, 345.9 ps         183.1 ps, 235.5 ps
+Skew, same registers                            78.4 ps                    52.4 ps
+Port registers, farthest from the mean          33.0 ps                    38.0 ps
 ``clk_pfc`` mean arrival, sign-off's measure    80.2 ps                    56.2 ps
 ``clk_reg`` mean arrival, sign-off's measure    71.3 ps                    48.3 ps
 ==============================================  =========================  =========================
 
 The figures are late arrivals with the constraints' 5 % derate, from
 ``make clock_report`` and sign-off's port-skew check on the parasitics that
-sign-off extracted from run 36's final database (runs/r18), which passes
-sign-off. Its tree misses the specification's limits of 350 ps insertion
-delay and 80 ps skew at SS, while the port registers are within sign-off's
+sign-off extracted from run 37's final database (runs/r19), which passes
+sign-off. The tree meets the specification's limits of 350 ps insertion
+delay and 80 ps skew at SS, and the port registers are within sign-off's
 5 % of the period at every corner.
 
 4.2 Scheduled groups
@@ -139,11 +138,11 @@ above, but they shift the block's hold and setup margins between corners.
 Their offsets from the mean are given below.
 
 ==============  =========  ===========================  ===========================
-Group           Intended   Achieved at SS (run 36)      Achieved at FF (run 36)
+Group           Intended   Achieved at SS (run 37)      Achieved at FF (run 37)
 ==============  =========  ===========================  ===========================
-``sram_bank``   0 ps       -1.2 ps                      -5.1 ps
-``desc_write``  +120 ps    +125.7 ps                    +71.6 ps
-``accounting``  +120 ps    +120.3 ps                    +69.4 ps
+``sram_bank``   0 ps       -1.0 ps                      -4.9 ps
+``desc_write``  +120 ps    +125.9 ps                    +71.8 ps
+``accounting``  +120 ps    +120.5 ps                    +69.6 ps
 ==============  =========  ===========================  ===========================
 
 ===============
@@ -181,8 +180,12 @@ synchronizers, and ``scan_en`` and ``test_mode`` are static in functional
 mode.
 
 The timing models give setup and hold at each input and clock-to-output
-at each output, relative to the clock pin, from extracted parasitics. Their
-figures are to be measured on the final database. They carry no OCV
+at each output, relative to the clock pin, from extracted parasitics. From
+the final database of run 37 the latest clock-to-output is 890.4 ps at SS
+and 525.6 ps at FF, and the models' ``clk_core`` clock tree path
+(``min_clock_tree_path`` to ``max_clock_tree_path``, largest table value)
+reads 251.0 to 453.6 ps at SS and 163.1 to 301.0 ps at FF, as ``make
+check-views`` prints them. They carry no OCV
 derate, because the model sets the block's 5 % derates aside, so the level
 above applies its own.
 
@@ -264,17 +267,18 @@ The chains are given below.
 ==========  ============  ===================================================
 Chains      Clock         Length
 ==========  ============  ===================================================
-0 to 15     ``clk_core``  to be measured on the final database
-16          ``clk_pfc``   to be measured on the final database
-17          ``clk_reg``   to be measured on the final database
+0 to 15     ``clk_core``  636 flip-flops (chains 3, 7, 11 and 15: 637)
+16          ``clk_pfc``   64 flip-flops
+17          ``clk_reg``   85 flip-flops
 ==========  ============  ===================================================
 
-On run 10's repaired clock-tree database, with the RTL of 593922f, chains 0
-to 15 held 631 or 632 flip-flops, chain 16 held 64 and chain 17 held 85
-(Moccasin-MCB Implementation Checks, section 7). The scan shift simulation
-through all 18 chains passed in the sign-off run of run 20. The scan enable
-tree was left out of slew repair in run 20, where its slew reached 3.1 ns at
-SS, and that is still open.
+The lengths are those that ``make checks`` traced on run 37's final
+database, 10,329 scan flip-flops in all, none outside a chain; the scan
+shift simulation through all 18 chains passed on the same database
+(Moccasin-MCB Implementation Checks, section 3). Chains 3, 7, 11, 15 and 17
+invert: the kit's scan flip-flop has only an inverted output, and these
+chains hold an odd number of them. The
+scan enable tree meets sign-off's slew limit of 0.32 ns at SS (run 37).
 
 ==========
 9 Power
@@ -299,16 +303,18 @@ Net      Layer  x                                           y
                 230.96, 274.16
 =======  =====  ==========================================  ===============
 
-The sign-off run of run 20 gave 120.29 mW for the block on the bench's
+The sign-off run of run 37 gave 121.81 mW for the block on the bench's
 workload at the typical corner (0.7 V, runs/signoff.csv). The current that
 the feed points carry is given below.
 
 ===============================  ===========================================
 Figure                           Value
 ===============================  ===========================================
-Current of each net              171.8 mA (120.29 mW at 0.7 V, run 20)
-Mean current of one point        12.3 mA (171.8 mA over 14 points, run 20)
-Largest current of one point     to be measured on the final database
+Current of each net              174.0 mA (121.81 mW at 0.7 V, run 37)
+Mean current of one point        12.4 mA (174.0 mA over 14 points, run 37)
+Largest current of one point     not measured: sign-off writes the current
+                                 of each branch of the grid, and no script
+                                 of the project sums them at a feed point
 ===============================  ===========================================
 
 9.2 Macros and drop
@@ -333,7 +339,10 @@ share is not yet agreed. Run 20 dropped 10.1 % on ``VDD`` (70.5 mV) and
 project's own analysis of the grid with via stacks over the macros read
 5.4 % and 5.5 % (runs/r09). The grid of the Specification, section 8.4,
 reads 2.30 % and 2.21 % in the same analysis on run 24's placement (run 31,
-runs/r11). Sign-off has not yet judged it.
+runs/r11). Sign-off's static analysis of run 37's final database, fed at
+the 14 points of each net, gives 2.05 % on ``VDD`` (14.3 mV) and 1.81 % on
+``VSS`` (12.7 mV), so of the 3 % the block's own grid uses 2.05 % and
+1.81 %.
 
 =========
 10 Views
@@ -380,8 +389,14 @@ of each feed point and the drop rest on it and are estimates too. The kit
 has no layout for the two macros, so the GDS holds them as empty cells with
 their LEF outline, and no DRC or LVS result covers their inside.
 
-At the last sign-off run (run 20) the block missed routing, DRC, LVS,
-setup and hold slack, clock slew, port register skew, slew and
-capacitance, and the drop limit. The outline is fixed at RTL freeze, so the
-eight copies can be placed on it. Timing and power at the level above wait
-for views from a signed-off final database.
+The views of release 1.0 come from the final database of run 37, which
+passes sign-off (SIGNOFF PASS, runs/r19). Its margins are small: setup
++6.07 ps at SS and hold +4.11 ps at FF inside the block, and the port
+registers 38.0 ps from the mean clock arrival at FF against sign-off's
+47.1 ps. Sign-off timed the block alone. Flat timing at the level above, with the
+neighbours' wires and cells, can read hold a few picoseconds worse, which
+that margin barely covers, so the level above should time the boundary
+paths flat. Two bench runs of the
+design review fail on the block's RTL (design review, rows V2 and V3): the
+sustained rate on fewer than four priorities, and the rate after a long
+pause of one output.

@@ -644,6 +644,12 @@ Last two levels       ``BUFx16f``   as above, leaves at the centre of at     up 
                                     (half-perimeter)
 Repeaters             ``BUFx24``    along a branch longer than 130 µm        the next level
 Balance stages        ``BUFx16f``   head of a branch of the root             the branch
+Leaf delays           ``BUFx2``,    ahead of a leaf whose port registers     the leaf
+(trim stage)          ``HB1xp67``   come over 30 ps before the mean, on
+                                    the routed wires
+Late-branch           ``BUFx24``    halfway along a routed wire that takes   the far loads of that wire
+repeaters (trim                     over 40 ps to a load, on the way to a
+stage)                              register later than 335 ps
 ====================  ============  =======================================  ================================
 
 A tree over n registers has the fewest levels that hold n with leaves of 20
@@ -692,9 +698,23 @@ Limit                               350 ps
 
 The global route moved the latest register by 4.8 ps, since no clock wire
 is longer than a branch of 130 µm or a leaf of 40 µm. The 33 ps left to the
-limit is the margin for extraction after the detailed route, which has not
-been run on this tree. The skew outside the groups is 57.5 ps on placement
+limit was the margin for extraction after the detailed route. The skew outside the groups is 57.5 ps on placement
 estimates and 54.7 ps on global-route parasitics, against 80 ps.
+
+The extraction after the detailed route showed more than that margin. On
+run 36 (record r18) the latest register outside the groups came at
+356.7 ps and the skew was 88.2 ps, since the router took one wire of the
+stage gate's tree 36 µm north and back, above the read-bus registers along
+the south edge: 160 µm of wire for
+loads 85 µm from their driver, 54 to 58 ps where placement estimated 14.
+The trim stage, which works on the routed database, therefore does two
+things to the tree, each on the extracted wires: it delays the leaves whose
+port registers come more than 30 ps before the mean (sign-off holds every
+port register within 5% of the period of it), and it puts
+a repeater halfway along any routed wire that takes over 40 ps to a load on
+the way to a register later than 335 ps (record r19). On run 37 one such
+repeater took the latest register from 356.7 to 345.9 ps and the skew
+outside the groups to 78.4 ps at SS, on sign-off's parasitics.
 
 Every clock pin must see at most 60 ps of slew at TT, which leaves of at most
 20 registers within 40 µm meet. The branch drivers of the group stage are
@@ -742,16 +762,16 @@ entered in the table below.
 ==============  =========  ==================  ==================
 Group           Intended   Achieved at SS      Achieved at FF
 ==============  =========  ==================  ==================
-``sram_bank``   0 ps       -1.2 ps             -5.1 ps
-``desc_write``  +120 ps    +125.7 ps           +71.6 ps
-``accounting``  +120 ps    +120.3 ps           +69.4 ps
+``sram_bank``   0 ps       -1.0 ps             -4.9 ps
+``desc_write``  +120 ps    +125.9 ps           +71.8 ps
+``accounting``  +120 ps    +120.5 ps           +69.6 ps
 ==============  =========  ==================  ==================
 
 The achieved offsets are the mean arrival of each group less the mean of the
 registers outside the groups, from ``make clock_report`` on the parasitics
-that sign-off extracted from run 36's final database (runs/r18), which
-passes sign-off. Within each group the arrivals spread from -32.5 to
-+27.4 ps (``sram_bank``) and from 99.4 to 138.4 ps (``accounting``) at SS. The
+that sign-off extracted from run 37's final database (runs/r19), which
+passes sign-off. Within each group the arrivals spread from -32.4 to
++27.5 ps (``sram_bank``) and from 99.6 to 138.4 ps (``accounting``) at SS. The
 branches are built at the slow corner, so the fast-corner offsets are about
 60% of the slow ones.
 
@@ -937,7 +957,7 @@ The macros draw 69% of the current on 29% of the area, and the four
 descriptor macros, which stand in one column across the middle of the core,
 draw 45 µA/µm², 25 times the mean of the standard cells.
 
-The sign-off run of run 36 gives 121.8 mW at TT on the workload. Its split by ``scripts/power_split.py`` is
+The sign-off run of run 37 gives 121.8 mW at TT on the workload. Its split by ``scripts/power_split.py`` is
 given below. The macros' part rests on their typical views and the assumed
 full-rate power of the limits file (9.0 mW a cell-store macro and 3.0 mW a
 descriptor macro), so it is an estimate.
@@ -949,8 +969,8 @@ Part                 Internal    Switching   Leakage     Total
 Macros               82.32       1.19        1.031       84.54
 Clock network        2.09        1.42        0.011       3.52
 Registers            10.23       0.56        0.031       10.82
-Other logic          12.66       10.05       0.229       22.94
-Block                107.30      13.22       1.302       121.82
+Other logic          12.65       10.05       0.229       22.93
+Block                107.29      13.22       1.302       121.81
 ===================  ==========  ==========  ==========  ==========
 
 8.4.2 Layer resistance

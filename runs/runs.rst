@@ -80,6 +80,9 @@ decided something are in this folder.
    35    c380164    trim, sign-off      -23.1       -0.37      +5.8    -          0       24,614        r17
    36    dbeaffe    trim, sign-off      -4.9        -0.02      +6.3    -          0       24,617        r18
    36    9856079    trim, sign-off      +5.17       0.0        +6.3    -          0       24,617        r18
+   36    1995d8c    trim again,         +6.07       0.0        +4.1    -          0       24,618        r19
+                    sign-off
+   37    1995d8c    trim, sign-off      +6.07       0.0        +4.1    -          0       24,618        r19
    ====  =========  ==================  ==========  =========  ======  =========  ======  ============  =========
 
 The cell area of a synthesis run is the standard cells alone. The area at
@@ -164,4 +167,12 @@ at commit 29be933 (setup at SS with the TNS of the failing endpoints, and
 the worst hold, at FF in ``func``), with the flow of that commit. Run 36 is the committed flow from synthesis
 in an empty build folder; it repeats run 35 exactly through the ECO stage,
 and its rows are the trim stage's sign-off runs (record r18). The second,
-at commit 9856079, gave SIGNOFF PASS.
+at commit 9856079, gave SIGNOFF PASS. Its third row is the trim stage of
+commit 1995d8c, which adds a repeater on the late routed clock branch, run
+on run 36's ECO database, with a sign-off run that was not recorded
+(record r19). Run 37 is ``make signoff`` at commit 1995d8c from a clean
+checkout with an empty build folder, the release run of 1.0. It repeats
+run 36 exactly through the ECO stage (its ECO database is the same file,
+byte for byte), and its final database is byte for byte the one of run
+36's third row; it gave SIGNOFF PASS and passes the clock report (record
+r19).

@@ -6,16 +6,16 @@ mcb,bench_first_copy_cycles,9
 mcb,bench_pause_stop_cycles,5
 mcb,bench_workload_end_ns,11434
 mcb,bench_workload_start_ns,2014
-mcb,cell_area_um2,12238.8
+mcb,cell_area_um2,12239.5
 mcb,core_area_um2,42042.7
 mcb,die_area_um2,43972.3
 mcb,excepted_endpoints,13168
 mcb,exceptions,19
-mcb,hold_slack_ns,0.006311
+mcb,hold_slack_ns,0.004108
 mcb,max_delays_ns,12.8235
 mcb,period_ns,0.94118
-mcb,power_mw,121.82
-mcb,setup_slack_ns,0.00517
+mcb,power_mw,121.814
+mcb,setup_slack_ns,0.006068
 mcb,synth_cells,74532
 mcb,timed_endpoints,46817
 mcb,wire_length_um,1.13586e+06

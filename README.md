@@ -12,8 +12,8 @@ SRAM and accounting loops.
 
 ![Routed mcb, units coloured](doc/layout_routed.png)
 
-The picture is the final database of run 36 (`runs/runs.rst`, record
-runs/r18) after its detailed route, timing ECO and trim stage, drawn by
+The picture is the final database of run 37 (`runs/runs.rst`, record
+runs/r19) after its detailed route, timing ECO and trim stage, drawn by
 `scripts/layout_dump.tcl` and `scripts/layout_picture.py`. Macros are dark
 grey, accounting red, write port orange, cell writer yellow, cell write
 registers olive, readers blue, crossbar green and the register port violet.
@@ -26,48 +26,53 @@ floorplan.
 
 ## Status
 
-The design is **signed off** by the project's sign-off command. The
-sign-off run is `signoff run signoff/mcb.toml -j 8 --record` (from `make
-signoff`) at commit 9856079 on the final database of run 36
-(`runs/runs.rst`, record runs/r18): the committed flow from synthesis in an
-empty build folder, through the clock tree, route stage, detailed route,
-timing ECO and the trim stage. The trim stage's last two sessions (the
-threshold swaps after its route) were added after its route had run, and
-were run by hand on that routed database with the stage's stamp written
-again (record r18); a run from an empty build folder has not repeated it
-since. It gave **SIGNOFF PASS** with 28 checks
-passed, among them `slack`, `clocks`, `electrical`, `rtl`, `routing`,
-`drc`, `lvs`, `ir`, `power`, `gatesim`, `equiv`, `bench`, `coverage` and
-`mutants`:
+Release 1.0 is the design at tag `v1.0`. It is **signed off** by the
+project's sign-off command, and meets every project target except the two
+bench runs of design review faults V2 and V3 (below).
+
+The release run is run 37 (`runs/runs.rst`, record runs/r19): `make
+signoff` at commit 1995d8c from a clean checkout with `build/` linked to an
+empty folder, through synthesis, the clock tree, the route stage, the
+detailed route, the timing ECO and the trim stage, then `signoff run
+signoff/mcb.toml -j 8 --record`, the project's checks, the review runs and
+the hand-off views. Every figure below comes from that run unless it names
+another. The commits after 1995d8c up to the tag change documents, run records,
+the routed picture and `signoff/pending` only.
+Sign-off gave **SIGNOFF PASS** with 28 checks passed, among them `slack`,
+`clocks`, `electrical`, `rtl`, `routing`, `drc`, `lvs`, `ir`, `power`,
+`gatesim`, `equiv`, `bench`, `coverage` and `mutants`:
 
 ```
-PASS  slack        42 of 42 items passed (setup +5.17 ps at SS, hold +6.31 ps at FF)
-PASS  clocks       22 of 22 items passed (port skew 33.2 ps at SS, limit 47.1)
+PASS  slack        42 of 42 items passed (setup +6.07 ps at SS, hold +4.11 ps at FF)
+PASS  clocks       22 of 22 items passed (port skew 33.0 ps at SS, 38.0 ps at FF, limit 47.1)
 PASS  electrical   13 of 13 items passed
 SIGNOFF PASS mcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-The project's own targets are not all met, so `signoff/pending` still has
-three rows, and release 1.0 has not been made:
-
-- The clock report misses the core tree's insertion delay (356.7 ps
-  against 350 ps) and skew outside the groups (88.2 ps against 80 ps) at
-  SS on sign-off's parasitics. The scheduled offsets are met.
-- The design review's bench runs V2 (`workload_one_priority`) and V3
-  (`pause_recovery`) fail on the frozen RTL.
+`signoff run signoff/mcb.toml -j 8 --release` on the same checkout and
+database then gave **SIGNOFF PASS** at the release bars, 29 checks passed
+(the 28 above and `record`, which compares the figures with
+`runs/signoff.csv`).
 
 The project's own checks ran on the same database in `make signoff`:
 `make checks` passes (scan shift through 18 chains, four-state reset, hold
-buffers 6.08% of area, SLVT 11.00% of cells, scan order, scan mux),
-`make clock_report` fails as above, and `make review-runs` passes four runs
-and fails V2 and V3. `make views check-views` builds the hand-off views from
-the final database and reads them back (pass).
+buffers 6.08% of area, SLVT 11.00% of cells, scan order, scan mux), `make
+clock_report` passes (insertion 345.9 ps and skew 78.4 ps outside the
+groups at SS, against 350 and 80), and `make review-runs` passes four runs
+and fails V2 and V3. `make views check-views`
+builds the hand-off views from the final database and reads them back
+(pass: 1,540 LEF pins, 1,538 Liberty pins at both corners, latest
+clock-to-output 890.4 ps at SS and 525.6 ps at FF).
+
+`signoff/pending` keeps two rows, both project rows: the design review's
+bench runs V2 (`workload_one_priority`) and V3 (`pause_recovery`) fail on
+the frozen RTL.
 
 Row D12 keeps the pause request's round-robin pointer from state machine
 extraction, which had stopped the `rtl` check's read for over 110 minutes;
-the project's netlist is the same byte for byte, and the check now passes
-in 869 s in the sign-off run of 9856079. The function checks below are from that run, on
-the RTL of this commit:
+the project's netlist is the same byte for byte, and the check passes in
+the release run. The function checks below are from that run, on the RTL of
+this commit:
 
 ```
 PASS  lock         2 of 2 items passed
@@ -91,7 +96,7 @@ D11 after it was merged (section 4). The outline fixed at freeze is a locked goa
 | Core | 304.128 x 138.240 | 42,042.7 |
 
 The table gives each target against what was measured and the run that
-measured it. "Sign-off run" is the sign-off run of run 36 at commit 9856079, which gave SIGNOFF PASS. Run 36 repeats run 35 exactly through the ECO stage, so the figures of the earlier stages name run 35.
+measured it. "Sign-off run" is the sign-off run of run 37, the release run at commit 1995d8c, which gave SIGNOFF PASS. Runs 36 and 37 repeat run 35 exactly through the ECO stage, so the figures of the earlier stages name run 35.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -110,14 +115,14 @@ measured it. "Sign-off run" is the sign-off run of run 36 at commit 9856079, whi
 | Setup on global-route parasitics after repair, entry to detailed route | within about 20 ps | -2.8 ps, TNS -0.01 ns, met | run 35 |
 | Detailed route violations | 0 | 0 after six passes (29,657 after the first), 41 min on 12 threads; 0 again after the ECO (eight passes) | run 35, record r16 |
 | DRC, LVS, routing | pass | pass | sign-off run |
-| Setup, extracted, SS | >= 0 | +5.17 ps, met (run 36 after the ECO: -37.6 ps) | sign-off run |
-| Hold, extracted, every corner | >= 0 | +6.31 ps at FF, met in `func` and `shift` | sign-off run |
-| Core insertion delay / skew outside groups, SS | <= 350 / 80 ps | 356.7 / 88.2 ps on sign-off's parasitics, missed (placement estimates: 318.1 / 60.3 ps) | sign-off run with `make clock_report` |
-| Scheduled offsets within 20 ps of intent, SS | sram_bank 0, desc_write +120, accounting +120 | -1.2, +125.7, +120.3 ps on sign-off's parasitics, met (FF: -5.1, +71.6, +69.4 ps) | same |
-| Clock slew at TT, port-register skew | <= 60 ps, <= 47 ps | 29.3 ps; 33.2 ps at SS, 38.2 ps at FF, met | sign-off run |
+| Setup, extracted, SS | >= 0 | +6.07 ps, met (after the ECO: -37.6 ps) | sign-off run |
+| Hold, extracted, every corner | >= 0 | +4.11 ps at FF, met in `func` and `shift` | sign-off run |
+| Core insertion delay / skew outside groups, SS | <= 350 / 80 ps | 345.9 / 78.4 ps on sign-off's parasitics, met (run 36 without the trim stage's late-branch repeater: 356.7 / 88.2 ps; placement estimates: 318.1 / 60.3 ps) | sign-off run with `make clock_report` |
+| Scheduled offsets within 20 ps of intent, SS | sram_bank 0, desc_write +120, accounting +120 | -1.0, +125.9, +120.5 ps on sign-off's parasitics, met (FF: -4.9, +71.8, +69.6 ps) | same |
+| Clock slew at TT, port-register skew | <= 60 ps, <= 47 ps | 29.3 ps; 33.0 ps at SS, 38.0 ps at FF, met | sign-off run |
 | Slew and capacitance | <= 0.32 ns, <= 23.04 fF | met | sign-off run |
 | Static IR drop per rail | <= 3% | 2.05% VDD, 1.81% VSS, met | sign-off run |
-| Hold buffers under 10% of cell area, SLVT at most 35% | < 10%, <= 35% | 6.08% of area, 11.00% of cells | `make checks` on run 36's final database |
+| Hold buffers under 10% of cell area, SLVT at most 35% | < 10%, <= 35% | 6.08% of area, 11.00% of cells | `make checks` on run 37's final database |
 | Power on the workload, TT | figure | 121.8 mW: macros 84.5 (48.0 of it the full-rate power assumed for them), clock network 3.5, registers 10.8, other logic 22.9; internal 107.3, switching 13.2, leakage 1.3 (`scripts/power_split.py`); the macros' part is an estimate, since their views are typical only and their power is assumed | sign-off run |
 
 ## What is closed and what is open
@@ -126,44 +131,50 @@ Closed at the commit of this README:
 - All units of the plan at full size, L = 2 lossless classes. The planned
   size is corrected to what L = 2 gives (specification section 11).
 - The bench, coverage, mutants (29 of 30, 20 of 20), `rtl`, `equiv` and
-  `crossings` pass in the sign-off run at 29be933 on the RTL of row D12.
-  The fairness bound at the ports and the idle value of `rdN_output` are
-  specified and tested.
+  `crossings` pass in the release run on the RTL of row D12. The fairness
+  bound at the ports and the idle value of `rdN_output` are specified and
+  tested.
 - Review rows D3 to D11 have had an independent review from the
   requirements and the specification (design review, sections 2 to 4).
   Faults V1, V4, V5 are closed, and the failing cases of V6 and V7 do not
   arise in the RTL (their bench runs pass). Row D12 is an attribute only.
-- Sign-off: SIGNOFF PASS on run 36 at 9856079, every check in `func` and
-  `shift` at SS, TT and FF.
+- Sign-off: SIGNOFF PASS on run 37, the release run at 1995d8c from an
+  empty build folder, every check in `func` and `shift` at SS, TT and FF.
+- The clock report: insertion 345.9 ps and skew 78.4 ps outside the groups
+  at SS on sign-off's parasitics, and the scheduled offsets within 6 ps of
+  intent. The trim stage puts a repeater on the one routed clock wire that
+  made run 36 miss both (record r19).
 - The edge floorplan routes: global routing ends with no overflow, and the
-  detailed routes of runs 32, 35 and 36 converged to no violation, as did
-  the ECO's and the trim stage's.
+  detailed routes of runs 32, 35, 36 and 37 converged to no violation, as
+  did the ECO's and the trim stage's.
 - The power grid sized from its budget (specification section 8.4) passes
   sign-off at 2.05% and 1.81%.
-- Clock slew at TT, port-register skew and the scheduled offsets pass on
-  run 36's extracted database.
+- Clock slew at TT and port-register skew pass on run 37's extracted
+  database.
 - Hand-off views of the signed-off database are built and read back
-  (`make views check-views` pass on run 36's final database).
+  (`make views check-views` on run 37's final database, in the release
+  run).
 
 Open:
-- The tree of d5b9d69 misses insertion (356.7 ps) and skew (88.2 ps) on
-  sign-off's parasitics of run 36, having met both at placement estimates
-  (318.1 and 60.3 ps). The latest registers sit behind the cell store's
-  stage gate, on a branch whose routed wires are much slower than their
-  placement estimate (record r18).
+- Design review faults V2 (a list steps once in four cycles, so one
+  priority carries 250 cells per 1,000 cycles) and V3 (the rate after a long
+  pause of one output stays at 915 cells) are open in the RTL, with their
+  bench runs listed in `signoff/pending`. No fix has been tried: each
+  changes the read pipeline (design review, section 2). The register port
+  still starts an access during a core reset, and a reset can cut the first
+  done level to one core cycle (design review, row V6).
+- Margins are small: setup +6.07 ps at SS, hold +4.11 ps at FF, skew
+  outside the groups 1.6 ps under its limit and insertion 4.1 ps under its
+  limit (record r19).
 - The stages before the trim stage read the SDC ahead of their parasitics
   and load both corners together, so their port budgets count from another
   register than sign-off's; the trim stage does neither (record r18).
+- The tree stage sees placement estimates only; the late-branch repeater
+  is added on the routed database by the trim stage (record r19).
 - The ECO's route takes up every net within 2 um of a changed cell to get
   past a pin without access point (DRT-1231); that reroute undoes part of
   its repair. Repair moves that buffer or clone are off in the ECO, since
   the resizer crashed or stopped in them on this database.
-- Design review faults V2 (a list steps once in four cycles, so one
-  priority carries 250 cells per 1,000 cycles) and V3 (the rate after a long
-  pause of one output stays at 915 cells) are open in the RTL, with their
-  bench runs listed in `signoff/pending`. The register port still starts an
-  access during a core reset, and a reset can cut the first done level to
-  one core cycle (design review, row V6).
 - One mutant survives: the bus-order start value after reset, which the
   specification leaves free, since any start gives the same order four
   cycles later (checks, section 13.5). Bit 0 of the bus-order phase counter
@@ -172,9 +183,43 @@ Open:
   `registers` run; each new check was seen to fail on a faulty copy of the
   RTL.
 - `rdN_priority` has no specified value while `rdN_valid` is low.
-- Release 1.0 has not been made: it needs a `make signoff` from a clean
-  checkout and an empty build folder, and the project's own targets above
-  are still open.
+
+## Release 1.0
+
+Tag `v1.0` (annotated) marks the first release of `mcb`.
+
+What 1.0 contains:
+- the RTL of `mcb` (RTL freeze at d637cfd, with rows D7 to D12 of the
+  design review), its bench, coverage and mutant set, the cycle and Murphi
+  models;
+- the flow from synthesis to GDS (`flow/`, `Makefile`), the constraints of
+  `func` and `shift`, the pin file, and the sign-off configuration with the
+  locked limits;
+- the generators of the hand-off views (GDS, LEF abstract, netlist with
+  scan, Liberty and SPEF at SS and FF, SDC of both modes) and their
+  read-back check; the views themselves are built by `make views`, not
+  committed;
+- the specification, interface specification, integration notes, design
+  review, checks and run records.
+
+Verdict: SIGNOFF PASS of run 37 (`make signoff` at 1995d8c, from a clean
+checkout with an empty build folder). `signoff run
+signoff/mcb.toml --release` on the same database: SIGNOFF PASS, 29 checks
+passed. The project's own checks pass, except the review runs of V2 and V3
+below.
+
+Open in 1.0, with their figures and causes from run 37:
+- Design review faults V2 and V3: `workload_one_priority` gives 250 cells
+  and 750 copies per 1,000 cycles on one priority and 499 and 1,500 on two,
+  against 950 and 2,850, because a list steps at most once in four cycles;
+  `pause_recovery` gives 915 cells and 2,742 copies per 1,000 cycles after
+  a 20,000-cycle pause of output 0, because reader 0 no longer merges with
+  the others and loses bank cycles to them. Both are in `signoff/pending`
+  and in the design review.
+- The other open items of the list above: design review row V6, the small
+  margins, the order of constraints and parasitics in the stages before
+  the trim, the ECO's reroute, the surviving mutant, and `rdN_priority`
+  while `rdN_valid` is low.
 
 ## Tools
 
@@ -194,7 +239,7 @@ KLayout (GDS and layout picture), Python 3, and Rumur from Debian
 | `make model` | cycle model, Murphi models and trace checks |
 | `make synth floorplan pdn scan global place` | the flow through placement, one database per stage in `build/mcb/` |
 | `make cts cts_groups scan_order cts_repair cts_hold` | clock trees; macro clock pins, balance and group branches; scan chains reordered by clock arrival; setup repair at SS; hold repair at SS and FF |
-| `make route droute eco trim gds` | global route; fill and detailed route; the timing ECO on the routed database (with `ECO=0` the routed database after extraction and timing reports); the trim stage, which repairs what the ECO's route left with threshold swaps, clock leaf delays and a few buffers and writes the final database; GDS |
+| `make route droute eco trim gds` | global route; fill and detailed route; the timing ECO on the routed database (with `ECO=0` the routed database after extraction and timing reports); the trim stage, which repairs what the ECO's route left with threshold swaps, clock leaf delays, a repeater on a late routed clock wire and a few buffers, and writes the final database; GDS |
 | `make views` | hand-off views in `build/mcb/views/handoff`: GDS (a link), LEF abstract, netlist, Liberty and SPEF for SS and FF (one session a corner), SDC for `func` and `shift` |
 | `make check-views check-views-faults` | the views read back against the RTL's ports, the pin file's order and the outline; the same check on two bad abstracts, which it must fail |
 | `make check-ir` | static IR drop of the grid on the placed database, fed at sign-off's feed points (specification section 8.4) |
