@@ -269,6 +269,7 @@ doc/layout_routed.png: $(BUILD)/final/mcb_final.odb scripts/layout_dump.tcl scri
 CHECK_DB ?= $(BUILD)/final/mcb_final.odb
 
 .PHONY: checks check-scan check-xprop check-cells check-scan-order check-scan-mux check-ir clock_report signoff \
+    feed-currents feed-currents-faults \
     check-views check-views-faults check-views-placed
 
 checks: check-scan check-xprop check-cells check-scan-order check-scan-mux
@@ -345,6 +346,34 @@ check-views-placed: $(BUILD)/global/mcb_global.odb
 	$(MAKE) --no-print-directory check-views-faults FAULT_LEF=$(PLACED_VIEWS)/mcb.lef \
 	    FAULT_NETLIST=$(PLACED_VIEWS)/mcb.v
 
+# The current that each feed point supplies, from the last sign-off run's
+# drop analysis at its power corner (TT, 0.7 V). The fault run gives the
+# script a current file with a cut line and a configuration with one VDD
+# feed point moved 5 um off its strap; it must fail on each.
+FEED_IR     := build/signoff/mcb/ir
+FEED_REPORT := build/signoff/mcb/report.json
+FEED_DIR    := build/checks/feed
+feed_currents = $(PYTHON) scripts/feed_currents.py --volts 0.7 --report $(FEED_REPORT)
+
+feed-currents:
+	@mkdir -p $(FEED_DIR)
+	$(feed_currents) --config signoff/mcb.toml --ir $(FEED_IR) > $(FEED_DIR)/feed_currents.txt; \
+	    status=$$?; cat $(FEED_DIR)/feed_currents.txt; exit $$status
+
+expect_feed_failure = $(feed_currents) $(1) > $(FEED_DIR)/$(2).log; status=$$?; grep FAIL $(FEED_DIR)/$(2).log; \
+    test $$status -eq 1 && grep -qF '$(3)' $(FEED_DIR)/$(2).log \
+    || { echo "feed currents did not fail on $(2) with '$(3)'"; exit 1; }
+
+feed-currents-faults:
+	@mkdir -p $(FEED_DIR)/cut
+	sed '1000s/,[^,]*$$//' $(FEED_IR)/VDD.current.csv > $(FEED_DIR)/cut/VDD.current.csv
+	ln -sf $(abspath $(FEED_IR))/VSS.current.csv $(FEED_DIR)/cut/VSS.current.csv
+	sed '0,/\["M9", 104.56, 35.64\]/s//["M9", 109.56, 35.64]/' signoff/mcb.toml > $(FEED_DIR)/moved.toml
+	@cmp -s signoff/mcb.toml $(FEED_DIR)/moved.toml && { echo "no feed point moved"; exit 1; } || true
+	@$(call expect_feed_failure,--config signoff/mcb.toml --ir $(FEED_DIR)/cut,cut,line 1000: 6 fields)
+	@$(call expect_feed_failure,--config $(FEED_DIR)/moved.toml --ir $(FEED_IR),moved,a feed point supplies nothing)
+	@echo "feed currents failed on both bad inputs"
+
 # Bench runs of design review faults that the frozen RTL fails
 .PHONY: review-runs
 review-runs:
@@ -364,7 +393,7 @@ clock_report: $(BUILD)/final/mcb_final.odb
 # run's figures go to runs/signoff.csv.
 signoff: gds
 	signoff run signoff/mcb.toml -j 8 --record --out build/signoff/mcb; status=$$?; \
-	$(MAKE) --no-print-directory checks clock_report || status=1; \
+	$(MAKE) --no-print-directory checks clock_report feed-currents || status=1; \
 	$(MAKE) --no-print-directory review-runs || status=1; \
 	$(MAKE) --no-print-directory views check-views || status=1; \
 	exit $$status

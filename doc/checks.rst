@@ -938,3 +938,37 @@ its strap (record r11). On run 32's placement it passes:
 
    ir: pass VDD 1.92% 13.4 mV, worst cell u_desc_store.bank\[1\].u_sram.u_macro (88.8400, 63.1680)
    ir: pass VSS 1.81% 12.7 mV, worst cell u_desc_store.bank\[3\].u_sram.u_macro (219.6080, 62.7840)
+
+=======================
+16 Feed-Point Currents
+=======================
+
+``make feed-currents`` (``scripts/feed_currents.py``) gives the current that
+each feed point of the sign-off configuration supplies, for the integration
+notes (section 9.1). It reads the branch currents that sign-off's static
+drop analysis writes (``build/signoff/mcb/ir/NET.current.csv``, in amperes)
+and the run's power (``report.json``, figure ``power_mw``). A feed point
+supplies the sum of the currents of the branches that join an M9 node
+inside a 2 µm square round the point to a node outside it. The script fails
+on a missing file or figure, a header other than the analysis' own, a line
+that it cannot read, a feed point that supplies nothing, and when the points
+of a net do not sum to the block's power over 0.7 V (the power corner, TT)
+within 1 %. ``make signoff`` runs it after the clock report.
+
+``make feed-currents-faults`` gives it a copy of the ``VDD`` current file
+with line 1,000 cut short, and a copy of the configuration with the ``VDD``
+point at (104.56, 35.64) moved 5 µm east, off its strap. It failed on both,
+on the sign-off output of run 37 (the fault run was made after release 1.0,
+with the script of the commit that added it)::
+
+   feed currents: FAIL .../cut/VDD.current.csv, line 1000: 6 fields, not 7
+   feed currents: FAIL VDD: a feed point supplies nothing
+   feed currents: FAIL VDD: the points sum to 162.9 mA, not 174.0 mA
+   feed currents failed on both bad inputs
+
+On the sign-off output of run 37 it passes; the largest point supplies
+16.86 mA of ``VDD`` and 18.24 mA of ``VSS``::
+
+   VDD  14 points, sum 174.0 mA against 174.0 mA; mean 12.43 mA, largest 16.86 mA at (234.16, 106.92)
+   VSS  14 points, sum 174.0 mA against 174.0 mA; mean 12.43 mA, largest 18.24 mA at (230.96, 106.92)
+   feed currents: PASS

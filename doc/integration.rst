@@ -312,10 +312,18 @@ Figure                           Value
 ===============================  ===========================================
 Current of each net              174.0 mA (121.81 mW at 0.7 V, run 37)
 Mean current of one point        12.4 mA (174.0 mA over 14 points, run 37)
-Largest current of one point     not measured: sign-off writes the current
-                                 of each branch of the grid, and no script
-                                 of the project sums them at a feed point
+Largest current of one point     16.9 mA on ``VDD`` at (234.16, 106.92), 18.2 mA
+                                 on ``VSS`` at (230.96, 106.92) (run 37)
+Smallest current of one point    8.6 mA on ``VDD``, 8.4 mA on ``VSS``, both at
+                                 x = 147.76 and 144.56, y = 106.92 (run 37)
 ===============================  ===========================================
+
+The current of each point is the sum of the branch currents that sign-off's
+drop analysis writes for the branches leaving a 2 µm square of M9 round the
+point (``make feed-currents``, Moccasin-MCB Implementation Checks, section
+16). The 14 points of each net sum to 174.0 mA, the block's power over
+0.7 V. The mean is 12.4 mA; a level above that feeds fewer or other points
+changes these figures and the drop of section 9.2.
 
 9.2 Macros and drop
 ===================

@@ -30,6 +30,11 @@ Release 1.0 is the design at tag `v1.0`. It is **signed off** by the
 project's sign-off command, and meets every project target except the two
 bench runs of design review faults V2 and V3 (below).
 
+After the tag, `scripts/feed_currents.py` and its make targets were added
+(and `make signoff` now runs it); on run 37's sign-off output it gives the
+current of each feed point in the integration notes, section 9.1. The flow
+is that of 1995d8c, and every figure of this README is still run 37's.
+
 The release run is run 37 (`runs/runs.rst`, record runs/r19): `make
 signoff` at commit 1995d8c from a clean checkout with `build/` linked to an
 empty folder, through synthesis, the clock tree, the route stage, the
@@ -245,6 +250,7 @@ KLayout (GDS and layout picture), Python 3, and Rumur from Debian
 | `make check-ir` | static IR drop of the grid on the placed database, fed at sign-off's feed points (specification section 8.4) |
 | `make review-runs` | the bench runs of the design review faults V1, V2, V3, V5, V6 and V7; the frozen RTL fails the first three, which the sign-off bench check leaves out |
 | `make checks clock_report` | the project's own checks on the routed database: scan shift, four-state reset, cell mix, scan order, scan mux proof, clock report |
+| `make feed-currents feed-currents-faults` | the current that each feed point supplies, from the last sign-off run's drop analysis; the same script on a cut current file and on a moved feed point, which it must fail |
 | `make signoff` | every result from the checkout to GDS, `signoff run signoff/mcb.toml --record`, the project's own checks, the review runs, the hand-off views and their check |
 | `scripts/power_split.py build/signoff/mcb/power/instances.tsv signoff/mcb.limits.toml` | sign-off's power on the workload by part (macros, clock network, registers, other logic) and component |
 | `make picture picture-routed` | `doc/layout_placed.png` from the placed database, `doc/layout_routed.png` from the routed one |
