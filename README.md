@@ -32,8 +32,9 @@ bench runs of design review faults V2 and V3 (below).
 
 After the tag, `scripts/feed_currents.py` and its make targets were added
 (and `make signoff` now runs it); on run 37's sign-off output it gives the
-current of each feed point in the integration notes, section 9.1. The flow
-is that of 1995d8c, and every figure of this README is still run 37's.
+current of each feed point in the integration notes, section 9.1. The
+flow's stages are those of 1995d8c, and every figure of this README is
+still run 37's.
 
 The release run is run 37 (`runs/runs.rst`, record runs/r19): `make
 signoff` at commit 1995d8c from a clean checkout with `build/` linked to an
