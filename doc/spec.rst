@@ -953,6 +953,10 @@ Block                                120.3       171.8         42,043
 One feed point, mean                             12.3
 ===================================  ==========  ============  ==============
 
+The release run (run 37, runs/r19) carries 121.81 mW, 174.0 mA a net, and
+its feed points supply 8.6 to 16.9 mA of ``VDD`` and 8.4 to 18.2 mA of
+``VSS`` each (``make feed-currents``), with a drop of 2.05% and 1.81%.
+
 The macros draw 69% of the current on 29% of the area, and the four
 descriptor macros, which stand in one column across the middle of the core,
 draw 45 µA/µm², 25 times the mean of the standard cells.
