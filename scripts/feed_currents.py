@@ -1,16 +1,10 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# feed_currents.py : current that each feed point supplies, from sign-off's
-#                    static drop analysis
+# feed_currents.py : current of each feed point from sign-off
 # ==============================================================================
-# Sign-off's drop analysis writes the current of every branch of the grid
-# (ir/NET.current.csv, in amperes). The feed points are the configuration's
-# power sources, each a square of 2 um on M9 round its point. A feed point
-# supplies the sum of the currents of the branches that join an M9 node
-# inside its square to a node outside it. The sum over every feed point of a
-# net must equal the block's power over its supply voltage, within 1%;
-# otherwise the script fails, as it does on a missing file or section, an
-# unparsed line or a feed point that supplies nothing.
+# A feed point supplies the branch currents that leave its 2 um square of
+# M9. The points of a net must sum to the block's power over the supply
+# voltage within 1%, which catches a point placed off its strap.
 import argparse
 import csv
 import json
