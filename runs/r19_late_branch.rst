@@ -109,8 +109,10 @@ Run 37
 Run 37 is ``make signoff`` at commit 1995d8c from a clean checkout with
 ``build/`` linked to an empty folder. A first release run, at commit
 c2dbe46 without the late-branch step, had been started the same way. It
-was stopped in its detailed route once the step had passed sign-off on run
-36's ECO database, and it gave no figures.
+was stopped in its detailed route, to free memory and cores for run 37,
+while the sign-off run of the step on run 36's ECO database was still
+going (its slack, electrical and lvs checks had passed), and it gave no
+figures.
 
 Through the ECO stage it repeats run 36 exactly: the tree stage's log,
 the route stage's slack and the detailed route's violations pass by pass
