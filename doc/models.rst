@@ -163,6 +163,132 @@ cycle after the resolve from the same heads. The pair allocator does not
 skip for a cycle the bank that gave the last pair, as the RTL does. Resets
 are not modeled.
 
+2.5 Fixes for faults V2 and V3
+==============================
+
+Faults V2 and V3 of the Moccasin-MCB Design Review, section 2, were modeled
+with options of the cycle model before any RTL work. The RTL is unchanged,
+and none of these fixes has been built or run on the bench. Every option is
+off by default, and the default output and the trace of section 3.4 are
+then exactly as they were before the options were added.
+
+With ``--in-flight N`` a reader may have up to N steps of one list in flight.
+The request for the next cell issues once its index is known. For a half-0
+cell requested at edge Q, the next cell is the other half of the word, known
+from the request register, so it is requested at edge Q+1. For a half-1
+cell, the next cell is the next field of its descriptor. That field is on
+the descriptor bank outputs in the resolve cycle of the cell's own read, or
+of the read of its half-0 cell when the half-1 cell was visible at the start
+of that read cycle, and it reaches the request logic through the step
+register in the copy cycle, as a step does today. The next pair is
+therefore requested at edge Q+4, so one list moves at most one pair in four
+cycles whatever N is. A later step is a prediction. When a step does not
+land as predicted (its request is not granted, its reader misses a bus or
+is paused, or it takes a double step), the reader's later steps of that
+list are squashed. A squashed step keeps its grant and its bank read, but
+its reader takes no copy and no step from it and asks again from its head.
+A reader still resolves at most one grant per cycle, because every request
+is arbitrated in the cycle after it is registered.
+
+With ``--release-precedence`` a request carries a mark when its cell equals
+the release pointer of its list in the request cycle. The bank arbiter
+chooses among marked requests first, in its round-robin order, and among
+the others only when none is marked.
+
+With ``--pair-step`` one descriptor read steps both halves of a pair. It
+applies when the half-1 cell was visible at the start of the read cycle of
+its half-0 cell, so that the word read returns its bitmap and next field.
+A reader that steps past the half-0 cell then steps on to the next cell of
+the half-1 cell. Under the rule ``reader``, as the fault's fix proposes, it
+does so when it is not destined for the half-1 cell. Under the rule
+``grant`` it does so only when no reader of the grant is destined for it,
+so that the readers of one grant stay together. A release of a half-0 cell
+also releases its half-1 cell when no head stands on that cell.
+
+``--two-priorities`` adds uniform multicast on priorities 0 and 1, and
+``--pause-seeds 3`` runs the long pause of section 2.3 with three seeds. With
+every option, the cycle-model trace of section 3.4 passes the trace checker,
+so copies stay complete, once per output and in list order.
+
+The table below gives the rates as cells and copies per 1,000 cycles, the
+lowest of three seeds. The first copy takes 9 cycles in every run.
+
+===============================  ===============  =================  =================
+Read side                        One priority     Two priorities     Uniform multicast
+===============================  ===============  =================  =================
+RTL                              250.0 / 750.0    500.0 / 1,500.0    993.3 / 2,898.0
+2 in flight                      500.0 / 1,500.0  987.3 / 2,953.5    987.6 / 2,957.4
+4 in flight                      500.0 / 1,500.0  984.9 / 2,946.0    986.9 / 2,961.6
+Precedence                       250.0 / 750.0    500.0 / 1,500.0    993.3 / 2,898.0
+Pair step, reader                286.8 / 871.1    527.4 / 1,580.6    816.9 / 2,451.8
+Pair step, grant                 250.0 / 750.0    500.0 / 1,500.0    993.3 / 2,898.0
+Precedence, pair step, reader    312.7 / 938.0    572.5 / 1,727.6    842.4 / 2,527.3
+Precedence, pair step, grant     250.0 / 750.0    500.0 / 1,500.0    993.3 / 2,898.0
+2 in flight, precedence, reader  500.0 / 1,500.0  981.8 / 2,922.9    923.7 / 2,712.1
+2 in flight, precedence, grant   500.0 / 1,500.0  987.3 / 2,953.5    987.6 / 2,957.4
+===============================  ===============  =================  =================
+
+No option reaches 950 cells on one priority, because the next pair is known
+only from a descriptor read. Two steps in flight reach the limits on two
+priorities, and four steps add nothing. Under uniform multicast they send
+59 more copies and write 5.7 fewer cells per 1,000 cycles. The readers then
+keep up with the input and read their banks more often, and the writes that
+wait behind those reads hold the input back slightly. The pair step under
+the rule ``reader`` splits the readers of every grant into those destined
+for the half-1 cell and the others. In a count on seed 1, grants then carry
+three readers on average in place of eight and the banks are read 1.87
+times per cycle in place of 0.97, and the writes that these reads block
+hold the input to 817 cells.
+Under the rule ``grant`` the readers of uniform multicast never double-step,
+and their rates do not change.
+
+The next table gives the long pause of section 2.3 for the same read sides,
+as the lowest cells and copies per 1,000 cycles of three seeds in each
+window, and the highest held count at cycle 42,000.
+
+===============================  ============  ===============  ===============  ===============  ====
+Read side                        Paused        Full load        80% load         Full load        Held
+===============================  ============  ===============  ===============  ===============  ====
+RTL                              47.0 / 131.5  894.6 / 2,684.0  791.1 / 2,407.7  989.2 / 2,893.8  989
+2 in flight                      49.5 / 132.4  905.0 / 2,715.2  792.9 / 2,414.7  987.5 / 2,954.1  990
+4 in flight                      49.6 / 132.3  910.7 / 2,729.7  791.4 / 2,413.4  987.7 / 2,959.5  988
+Precedence                       47.0 / 131.5  977.0 / 2,815.3  792.7 / 2,645.4  991.8 / 2,896.2  931
+Pair step, reader                49.0 / 130.7  809.0 / 2,443.3  774.1 / 2,328.0  813.4 / 2,440.0  132
+Pair step, grant                 47.0 / 131.5  983.9 / 2,923.9  792.5 / 2,468.7  992.8 / 2,895.3  623
+Precedence, pair step, reader    49.2 / 131.6  834.2 / 2,519.6  781.6 / 2,348.0  847.2 / 2,536.7  26
+Precedence, pair step, grant     47.0 / 131.5  988.1 / 2,897.0  792.7 / 2,551.2  993.8 / 2,895.0  586
+2 in flight, precedence, reader  46.2 / 132.6  873.0 / 2,584.6  776.1 / 2,476.4  929.6 / 2,719.5  530
+2 in flight, precedence, grant   49.5 / 132.4  971.6 / 2,875.2  791.5 / 2,501.1  988.9 / 2,955.6  433
+===============================  ============  ===============  ===============  ===============  ====
+
+Precedence alone lets reader 0 win its bank in 0.99 of all cycles in place
+of 0.90 (seed 1), so the block writes 977 cells, but the other readers then lose the
+bank to it and the copies stay 35 below the limit. The pair step under the
+rule ``grant`` reaches the limits in every window with or without
+precedence. On the lists where reader 0 is behind it is alone in its
+grants, and it steps two cells for one read whenever it is not destined for
+the second, five times in eight. Under the rule ``reader`` the pause run
+fails as under uniform multicast. Steps in flight barely help here, because
+reader 0 already requests in nearly every cycle and is held back by the
+grants that it loses.
+
+The model leaves out the timing and the hardware of these fixes. Steps in
+flight need, per reader and list, a step count, the predicted cell and the
+next field taken from a half-0 read, about 1,500 flip-flops at N = 2. A
+squashed reader must be taken out of the destined mask at the start of the
+resolve cycle, which puts a compare of the granted cell with the step
+register ahead of the bus allocation, the path that row D3 of the
+Moccasin-MCB Design Review had to register. Precedence needs one more
+request bit per reader, set by a 10-bit compare of the chosen head with the
+release pointer of its list, and a precedence stage ahead of the
+round-robin choice of each bank arbiter. The pair step needs the visibility
+of the half-1 cell registered in the read cycle, the second bitmap in the
+resolve, the half-1 next field as a third input to every step multiplexer,
+and a release of two cells of one list in one cycle, with the held count
+falling by two. Steps in flight and the pair step change which cells are
+read and released, so the pipeline model of section 4 must be extended with
+them and run again before such RTL is written.
+
 =====================================
 3 Reference Model and Trace Checker
 =====================================

@@ -35,6 +35,11 @@ CREDIT_DELAY = 3
 RELEASE_DELAY = 2
 PAIR_RETURN_DELAY = 3
 
+PAIR_STEP_RULES = {
+    "reader": "a reader not destined for the second half",
+    "grant": "a grant with no reader destined for the second half",
+}
+
 ADMISSION_RULES = {
     "staging": "staged cell waits for room, admission waits on staging",
     "literal": "counts the staging entry against the bank",
@@ -73,6 +78,10 @@ class Config:
     load: float = 1.0
     pauses: list = field(default_factory=list)
     seed: int = 1
+    priority_count: int = 0
+    in_flight: int = 1
+    release_precedence: bool = False
+    pair_step: str = ""
     trace: object = None
 
     def __post_init__(self):
@@ -88,6 +97,14 @@ class VisibilityEntry:
         self.next = nxt
         self.cell = cell
         self.written = False
+
+
+class Step:
+    __slots__ = ("cell", "squashed")
+
+    def __init__(self, cell, squashed):
+        self.cell = cell
+        self.squashed = squashed
 
 
 # =============================================================================
@@ -137,11 +154,14 @@ class CycleModel:
 
         # read pipeline
         self.head = [list(self.tail) for _ in range(NUM_READERS)]
-        self.in_flight = [[False] * NUM_LISTS for _ in range(NUM_READERS)]
+        self.steps = [[deque() for _ in range(NUM_LISTS)] for _ in range(NUM_READERS)]
+        self.epoch = [[0] * NUM_LISTS for _ in range(NUM_READERS)]
+        self.known_next = [[None] * NUM_LISTS for _ in range(NUM_READERS)]
         self.blocked = [[False] * NUM_LISTS for _ in range(NUM_READERS)]
         self.request = [None] * NUM_READERS
         self.grant = [None] * NUM_BANKS
         self.resolve = [None] * NUM_BANKS
+        self.resolve_pair = [False] * NUM_BANKS
         self.round_robin = [0] * NUM_BANKS
         self.bus_rotation = 0
         self.release = list(self.tail)
@@ -190,6 +210,8 @@ class CycleModel:
             bitmap = self.rng.choice(MULTICAST_SETS)
             if cfg.single_priority >= 0:
                 priority = cfg.single_priority
+            elif cfg.priority_count:
+                priority = self.rng.randrange(cfg.priority_count)
             else:
                 priority = self.rng.randrange(NUM_LISTS)
             owner = self.rng.randrange(NUM_OWNERS)
@@ -210,27 +232,28 @@ class CycleModel:
                 cfg.trace.write(f"TRACE {self.cycle} PAUSE {levels:016x}\n")
             self.pause_levels = levels
 
+        # the second half of a pair is read with the first when it was visible before the read
+        read_pair = [grant is not None and not grant[0] & 1 and self.visible_tail[grant[1]] != grant[0] + 1
+                     for grant in self.grant]
+
         # requests, registered for the arbiter of the next cycle
         new_request = [None] * NUM_READERS
         for r in range(NUM_READERS):
-            head = self.head[r]
-            in_flight = list(self.in_flight[r])
-            if self.request[r] is not None:
-                in_flight[self.request[r][2]] = True
+            candidates = [self.next_request(r, p) for p in range(NUM_LISTS)]
             choice = None
             for p in PRIORITY_ORDER:
-                if head[p] != self.visible_tail[p] and not in_flight[p] and not pause[r][p]:
+                if candidates[p] is not None and not pause[r][p]:
                     choice = (p, False)
                     break
             if choice is None:
                 for p in PRIORITY_ORDER:
-                    if (head[p] != self.visible_tail[p] and not in_flight[p] and pause[r][p]
-                            and not self.blocked[r][p]):
+                    if candidates[p] is not None and pause[r][p] and not self.blocked[r][p]:
                         choice = (p, True)
                         break
             if choice is not None:
                 p, desc_only = choice
-                new_request[r] = (r, head[p], p, desc_only)
+                cell = candidates[p]
+                new_request[r] = (r, cell, p, desc_only, cell == self.release[p], self.epoch[r][p])
         requests = [[] for _ in range(NUM_BANKS)]
         for request in self.request:
             if request is not None:
@@ -241,11 +264,15 @@ class CycleModel:
         for b in range(NUM_BANKS):
             if not requests[b]:
                 continue
-            ordered = sorted(requests[b], key=lambda item: (item[0] - self.round_robin[b]) % NUM_READERS)
+            if cfg.release_precedence:
+                ordered = sorted(requests[b], key=lambda item: (not item[4],
+                                                                (item[0] - self.round_robin[b]) % NUM_READERS))
+            else:
+                ordered = sorted(requests[b], key=lambda item: (item[0] - self.round_robin[b]) % NUM_READERS)
             winner = ordered[0]
             mask = 0
             desc_only = True
-            for r, cell, p, only in requests[b]:
+            for r, cell, p, only, _, _ in requests[b]:
                 if cell == winner[1]:
                     mask |= 1 << r
                     desc_only = desc_only and only
@@ -357,6 +384,7 @@ class CycleModel:
             if self.resolve[b] is None:
                 continue
             cell, lst, mask, desc_only = self.resolve[b]
+            mask = self.live_mask(cell, lst, mask)
             bitmap = self.bitmap[cell]
             destined = mask & bitmap
             wanted = 0
@@ -379,14 +407,26 @@ class CycleModel:
                 first = False
 
             nxt = cell + 1 if not (cell & 1) else self.next[cell]
+            pair = self.resolve_pair[b]
+            skip = 0
+            if cfg.pair_step and pair:
+                skip = ~self.bitmap[cell + 1]
+                if cfg.pair_step == "grant" and mask & self.bitmap[cell + 1]:
+                    skip = 0
             for r in range(NUM_READERS):
                 if not (mask >> r) & 1:
                     continue
-                self.in_flight[r][lst] = False
+                self.known_next[r][lst] = (cell + 1, self.next[cell + 1]) if pair else None
                 if not (destined >> r) & 1 or (got >> r) & 1:
-                    self.head[r][lst] = nxt
-                elif pause[r][lst]:
-                    self.blocked[r][lst] = True
+                    if (skip >> r) & 1:
+                        self.head[r][lst] = self.next[cell + 1]
+                        self.squash(r, lst)
+                    else:
+                        self.head[r][lst] = nxt
+                else:
+                    self.squash(r, lst)
+                    if pause[r][lst]:
+                        self.blocked[r][lst] = True
 
             sent = popcount(got)
             if sent and cfg.trace:
@@ -417,6 +457,16 @@ class CycleModel:
                 self.late_events.append((self.cycle + RELEASE_DELAY, self.release_cell, (cell,)))
                 if cell & 1:
                     self.late_events.append((self.cycle + PAIR_RETURN_DELAY, self.return_pair, (cell,)))
+
+                # a double step can leave the second half with no reader on it
+                second = cell + 1
+                if (cfg.pair_step and not cell & 1 and self.release[lst] == second
+                        and all(self.head[r][lst] != second for r in range(NUM_READERS))):
+                    if self.count[second] != 0:
+                        raise AssertionError(f"cycle {self.cycle}: cell {second} released with copies left")
+                    self.release[lst] = self.next[second]
+                    self.late_events.append((self.cycle + RELEASE_DELAY, self.release_cell, (second,)))
+                    self.late_events.append((self.cycle + PAIR_RETURN_DELAY, self.return_pair, (second,)))
         # one extra step every fourth cycle, as in the RTL
         self.bus_rotation = (self.bus_rotation + (2 if self.cycle % 4 == 3 else 1)) % NUM_BANKS
 
@@ -474,14 +524,24 @@ class CycleModel:
                 self.beat_pointer = (owner + 1) % NUM_OWNERS
                 break
 
-        # grant and in-flight registers
-        for b in range(NUM_BANKS):
-            if new_grant[b] is not None:
-                cell, lst, mask, desc_only = new_grant[b]
-                for r in range(NUM_READERS):
-                    if (mask >> r) & 1:
-                        self.in_flight[r][lst] = True
+        # in-flight steps, a request that is not granted leaves them
+        for request in self.request:
+            if request is None:
+                continue
+            r, cell, p = request[:3]
+            grant = new_grant[cell_bank(cell)]
+            if grant is None or grant[0] != cell:
+                step = self.steps[r][p].pop()
+                if step.cell != cell:
+                    raise AssertionError(f"cycle {self.cycle}: reader {r} loses a step that it did not request")
+                if not step.squashed:
+                    self.epoch[r][p] += 1
+        for request in new_request:
+            if request is not None:
+                r, cell, p, _, _, epoch = request
+                self.steps[r][p].append(Step(cell, epoch != self.epoch[r][p]))
         self.resolve = self.grant
+        self.resolve_pair = read_pair
         self.grant = new_grant
         self.request = new_request
 
@@ -493,6 +553,44 @@ class CycleModel:
         self.flag_credits = self.new_credits
         self.new_credits = []
         self.cycle += 1
+
+    def next_request(self, r, p):
+        steps = self.steps[r][p]
+        if len(steps) >= self.cfg.in_flight:
+            return None
+        last = None
+        for step in steps:
+            if not step.squashed:
+                last = step.cell
+        if last is None:
+            cell = self.head[r][p]
+        elif not last & 1:
+            cell = last + 1
+        elif self.known_next[r][p] is not None and self.known_next[r][p][0] == last:
+            cell = self.known_next[r][p][1]
+        else:
+            return None
+        return None if cell == self.visible_tail[p] else cell
+
+    def live_mask(self, cell, lst, mask):
+        # Later steps of a list are squashed once an earlier one does not land as predicted,
+        # and a squashed reader takes no copy and no step.
+        live = mask
+        for r in range(NUM_READERS):
+            if (mask >> r) & 1:
+                step = self.steps[r][lst].popleft()
+                if step.cell != cell:
+                    raise AssertionError(f"cycle {self.cycle}: reader {r} resolves cell {cell} out of order")
+                if step.squashed:
+                    live &= ~(1 << r)
+                elif self.head[r][lst] != cell:
+                    raise AssertionError(f"cycle {self.cycle}: reader {r} steps from cell {cell} off its head")
+        return live
+
+    def squash(self, r, lst):
+        for step in self.steps[r][lst]:
+            step.squashed = True
+        self.epoch[r][lst] += 1
 
     def writes_back(self, bank):
         # the cell bank is read, and the count written back, in the resolve cycle
@@ -590,12 +688,13 @@ class TraceLines(list):
         self.append(line)
 
 
-def write_trace(trace, cycles, depth, admission):
+def write_trace(trace, cycles, depth, admission, fixes):
     # Copies are stamped with the cycle of their bus beat, ahead of the cycle
     # being modelled, so the lines are put in cycle order before writing.
     lines = TraceLines()
     config = Config(write_depth=depth, admission=admission, obey_xoff=True, trace=lines,
-                    pauses=[(cycles // 4, cycles // 2, 2, 0x20), (cycles // 3, cycles + 4000, 5, 0x01)])
+                    pauses=[(cycles // 4, cycles // 2, 2, 0x20), (cycles // 3, cycles + 4000, 5, 0x01)],
+                    **fixes)
     model = CycleModel(config)
     model.run(cycles)
     config.load = 0.0
@@ -636,21 +735,38 @@ def main():
                         help="hold single-priority traffic to the limits")
     parser.add_argument("--sweep", action="store_true", help="add the write-register depth table")
     parser.add_argument("--trace", metavar="FILE", help="write a testbench-format trace of a paused run and stop")
+    parser.add_argument("--in-flight", type=int, choices=(1, 2, 3, 4), default=1,
+                        help="steps of one list that a reader may have in flight")
+    parser.add_argument("--release-precedence", action="store_true",
+                        help="a request for the release pointer of its list wins its bank")
+    parser.add_argument("--pair-step", choices=sorted(PAIR_STEP_RULES), default="",
+                        help="one descriptor read steps both halves of a pair")
+    parser.add_argument("--two-priorities", action="store_true", help="add uniform multicast on priorities 0 and 1")
+    parser.add_argument("--pause-seeds", type=int, default=1, help="seeds of the long-pause run")
     args = parser.parse_args()
+    fixes = {"in_flight": args.in_flight, "release_precedence": args.release_precedence,
+             "pair_step": args.pair_step}
     if args.trace:
         with open(args.trace, "w") as trace:
-            write_trace(trace, args.cycles, args.write_depth, args.admission)
+            write_trace(trace, args.cycles, args.write_depth, args.admission, fixes)
         return 0
     seeds = range(1, args.seeds + 1)
 
     def base(**changes):
-        config = Config(write_depth=args.write_depth, admission=args.admission)
+        config = Config(write_depth=args.write_depth, admission=args.admission, **fixes)
         for key, value in changes.items():
             setattr(config, key, value)
         return config
 
     print(f"write registers: depth {args.write_depth}, admission {args.admission}"
           f" ({ADMISSION_RULES[args.admission]})")
+    if args.in_flight > 1 or args.release_precedence or args.pair_step:
+        names = [f"{args.in_flight} steps in flight per list"]
+        if args.release_precedence:
+            names.append("release-pointer precedence")
+        if args.pair_step:
+            names.append(f"pair step for {PAIR_STEP_RULES[args.pair_step]}")
+        print("read side: " + ", ".join(names))
 
     # ------------------------------------------------------------------------
     # Sustained rate
@@ -663,6 +779,8 @@ def main():
     report_workload("uniform multicast, ingress obeys XOFF", base(obey_xoff=True), args.warmup,
                     args.cycles, seeds)
     report_workload("single priority", base(single_priority=0), args.warmup, args.cycles, seeds)
+    if args.two_priorities:
+        report_workload("two priorities", base(priority_count=2), args.warmup, args.cycles, seeds)
 
     # ------------------------------------------------------------------------
     # Latency
@@ -675,14 +793,16 @@ def main():
     # Long pause of one output
     # ------------------------------------------------------------------------
     print(f"{'output 0 paused, ingress obeys XOFF':<40} {'cells':>7} {'copies':>8} {'held':>6}")
-    model = CycleModel(base(obey_xoff=True, pauses=[(2000, 22000, 0, 0xFF)]))
-    model.run(2000)
-    report_window(model, "paused, cycles 2000-22000", 20000)
-    report_window(model, "full load, cycles 22000-42000", 20000)
-    model.cfg.load = 0.8
-    report_window(model, "80% load, cycles 42000-52000", 10000)
-    model.cfg.load = 1.0
-    report_window(model, "full load, cycles 52000-62000", 10000)
+    for seed in range(1, args.pause_seeds + 1):
+        suffix = f", seed {seed}" if args.pause_seeds > 1 else ""
+        model = CycleModel(base(obey_xoff=True, pauses=[(2000, 22000, 0, 0xFF)], seed=seed))
+        model.run(2000)
+        report_window(model, "paused, cycles 2000-22000" + suffix, 20000)
+        report_window(model, "full load, cycles 22000-42000" + suffix, 20000)
+        model.cfg.load = 0.8
+        report_window(model, "80% load, cycles 42000-52000" + suffix, 10000)
+        model.cfg.load = 1.0
+        report_window(model, "full load, cycles 52000-62000" + suffix, 10000)
 
     # ------------------------------------------------------------------------
     # Write-register depth

@@ -32,7 +32,9 @@ bench runs of design review faults V2 and V3 (below).
 
 After the tag, `scripts/feed_currents.py` and its make targets were added
 (and `make signoff` now runs it); on run 37's sign-off output it gives the
-current of each feed point in the integration notes, section 9.1. The
+current of each feed point in the integration notes, section 9.1. The cycle
+model gained options that model the proposed fixes of V2 and V3 (models,
+section 2.5); its default output is unchanged. The
 flow's stages are those of 1995d8c, and every figure of this README is
 still run 37's.
 
@@ -165,8 +167,11 @@ Open:
 - Design review faults V2 (a list steps once in four cycles, so one
   priority carries 250 cells per 1,000 cycles) and V3 (the rate after a long
   pause of one output stays at 915 cells) are open in the RTL, with their
-  bench runs listed in `signoff/pending`. No fix has been tried: each
-  changes the read pipeline (design review, section 2). The register port
+  bench runs listed in `signoff/pending`. No fix has been built in the
+  RTL. After the tag, the proposed fixes were modelled in the cycle model
+  (models, section 2.5): two steps of a list in flight meet the limits from
+  two priorities up but not on one (500 cells), and a pair step per grant
+  meets them after the long pause (983.9 cells, 2,923.9 copies). The register port
   still starts an access during a core reset, and a reset can cut the first
   done level to one core cycle (design review, row V6).
 - Margins are small: setup +6.07 ps at SS, hold +4.11 ps at FF, skew
