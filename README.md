@@ -38,6 +38,23 @@ section 2.5); its default output is unchanged. The
 flow's stages are those of 1995d8c, and every figure of this README is
 still run 37's.
 
+The fix of V3 is built on branch `pair-step` (commit 8504856), which is
+neither merged nor signed off (record runs/r20). There, row D13 of the
+design review adds a pair step to the read side: a grant of a half-0 cell
+steps its readers past the half-1 cell when none of them needs it, and the
+release check frees both halves. `pause_recovery` then passes with 989
+cells and 2,935 copies per 1,000 cycles, every bench run passes, coverage
+and mutants are unchanged, the change had a review from the requirements
+and the specification alone, and the pipeline model was extended with it.
+Run 38, the flow from synthesis on that RTL, gave SIGNOFF FAIL with 27
+checks passed: slew at FF on 20 pins of two nets (0.3291 ns against 0.32)
+whose far loads slew through their wire, left by the trim stage that
+repairs slew at SS. A trim stage with far-load buffers at FF (run 39) did
+not route clean and was reverted. The branch also fails the floorplan check
+of `make ci`: its 2,020 more cells take the starting utilization of the
+fixed outline to 54.2%, over the check's band of 50 to 54%. `main` keeps
+the RTL and flow of release 1.0 until both are fixed.
+
 The release run is run 37 (`runs/runs.rst`, record runs/r19): `make
 signoff` at commit 1995d8c from a clean checkout with `build/` linked to an
 empty folder, through synthesis, the clock tree, the route stage, the
@@ -166,12 +183,16 @@ Closed at the commit of this README:
 Open:
 - Design review faults V2 (a list steps once in four cycles, so one
   priority carries 250 cells per 1,000 cycles) and V3 (the rate after a long
-  pause of one output stays at 915 cells) are open in the RTL, with their
-  bench runs listed in `signoff/pending`. No fix has been built in the
-  RTL. After the tag, the proposed fixes were modelled in the cycle model
-  (models, section 2.5): two steps of a list in flight meet the limits from
-  two priorities up but not on one (500 cells), and a pair step per grant
-  meets them after the long pause (983.9 cells, 2,923.9 copies). The register port
+  pause of one output stays at 915 cells) are open in the RTL of `main`,
+  with their bench runs listed in `signoff/pending`. After the tag, the
+  proposed fixes were modelled in the cycle model (models, section 2.5):
+  two steps of a list in flight meet the limits from two priorities up but
+  not on one (500 cells), and a pair step per grant meets them after the
+  long pause (983.9 cells, 2,923.9 copies). That pair step is built on
+  branch `pair-step` and closes V3 there (989 cells, 2,935 copies on the
+  bench), but the branch is not signed off (slew at FF on 20 pins, run 38)
+  and misses the floorplan check's utilization band (54.2%), so it is not
+  merged (record runs/r20). The register port
   still starts an access during a core reset, and a reset can cut the first
   done level to one core cycle (design review, row V6).
 - Margins are small: setup +6.07 ps at SS, hold +4.11 ps at FF, skew
