@@ -253,9 +253,10 @@ A list is in flight from its request cycle until its resolve cycle ends.
 The step of the resolve is registered and lands in the head at the end of
 the next cycle, and in that cycle the request logic and the release check
 take the stepped cell from the step register, so the list can be requested
-again at once. One reader therefore steps a list at most once in four
-cycles, and traffic of a single priority is held to 250 cells per 1,000
-cycles. A request that is not granted frees its list in the cycle after the
+again at once. One reader therefore reads a list at most once in four
+cycles and steps it by at most one pair, and traffic of a single priority is
+held to 250 cells per 1,000 cycles when its readers need both halves of its
+pairs, and to 500 at best (Moccasin-MCB Design Review, row V2). A request that is not granted frees its list in the cycle after the
 grant. The first-copy latency is nine cycles, as cycles 5 to 9 after
 acceptance are the request, grant, read, resolve and copy of a cell made
 visible at edge 4.
@@ -331,10 +332,38 @@ or when it got a copy. A destined reader that got no bus, or is paused,
 stays on the cell and asks again. A paused destined reader also sets the
 blocked flag of its list, which clears when its pause is lifted. The next
 cell is the head plus one for half 0, and the next field of the descriptor
-for half 1. The step, the blocked mark and the next cell of each reader are
-registered at the end of the resolve cycle and land in the head and the
-blocked flags of the resolved list one cycle later. A reader steps only past the cell that it was granted, so the
-readers of one priority stay on one cell and their requests keep merging.
+for half 1, except after a pair step (section 4.3.1). The step, the blocked
+mark and the next cell of each reader are registered at the end of the
+resolve cycle and land in the head and the blocked flags of the resolved
+list one cycle later. Every reader of one grant that steps lands on the same
+cell, so the readers of one priority stay on one cell and their requests
+keep merging.
+
+4.3.1 Pair step
+---------------
+
+One descriptor read returns both halves of a pair, so a grant of a half-0
+cell can step its readers past the half-1 cell as well. In the read cycle
+the grant of a half-0 cell is marked when the half-1 cell of its pair is
+visible, that is when ``visible_tail`` of the granted list differs from the
+half-1 cell. The mark is registered with the bus order. Visibility is
+judged at the start of the read cycle, so the half-1 descriptor is in the
+array when the bank reads at edge R+1, as it is for the granted cell itself
+(section 3.3). In the resolve cycle a marked grant takes a pair step when
+no granted reader has its bit set in the half-1 bitmap, whether that
+reader is paused or not and whether the grant is descriptor-only or not.
+Each reader of the grant that steps then takes the next field of the
+half-1 descriptor as its next cell. A reader that does not step stays on
+the half-0 cell, as without the pair step.
+
+The step is taken for the whole grant or not at all, so the readers of one
+grant never part. A pair step skips only a cell that none of its readers
+needs, and the copy count of the half-1 cell is neither read nor written
+by it. With a half-1 cell that some granted reader needs, the grant steps
+one cell, as before. The pair step is what lets an output that stands far
+behind the others, after a long pause, step two cells in one read and catch
+up (Moccasin-MCB Design Review, row V3). It does not change the rate of one
+list, which still moves at most one pair in four cycles.
 
 4.4 Copy count and bypass
 =========================
@@ -366,13 +395,27 @@ pointer, equal to its slowest head. The release check runs in the copy
 cycle, on the current heads, which include the steps of the resolve still
 held in the step registers.
 When the granted cell equals the release pointer of its list and no head of
-the list still equals it, the cell is released. The release pointer moves to
-the next cell at the end of that cycle. The release is registered
-(``release_*`` two cycles after the resolve), and at the end of that cycle
-the held count of the stored class falls by one and a released half-1 cell
-returns its pair to the free-pair bitmap. The allocator works from a registered
-free candidate per bank, so a returned pair can be reserved from the second
-cycle after its release.
+the list still equals it, the cell is released. When that grant took a pair
+step and no head of the list equals the half-1 cell of the pair either, the
+half-1 cell is released with it, and the release pointer moves to the next
+field of the half-1 descriptor. Otherwise the release pointer moves to the
+next cell of the released cell. It moves at the end of the check cycle. The
+release is registered (``release_*`` two cycles after the resolve), and at
+the end of that cycle the held count of the stored class of each released
+cell falls by one, and a released half-1 cell returns its pair to the
+free-pair bitmap. The allocator works from a registered free candidate per
+bank, so a returned pair can be reserved from the second cycle after its
+release.
+
+A half-1 cell released with its pair has had every copy sent. The heads of
+a list never stand behind its release pointer, and no head stands on either
+half of the pair, so every head has passed the half-1 cell. A reader passes
+a cell only with its copy, when it is not destined, or by a pair step, which
+no destined reader takes. When a head still stands on the half-1 cell, only
+the half-0 cell is released, and the half-1 cell is released by the check
+of its own grant, as any other cell. Without the pair release a half-1 cell
+that every reader passed by pair steps would never be granted again, and
+would never leave its list.
 
 A paused output holds every cell of that priority behind its head, so such
 cells stay in the store even when all their copies have gone. They are no
