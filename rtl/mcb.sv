@@ -221,40 +221,44 @@ module mcb
   // ---------------------------------------------------------------------------
   logic                   admit_allow;
   logic                   charge;
-  logic                   credit_valid  [NUM_BANKS];
-  logic [5:0]             credit_owner  [NUM_BANKS];
-  logic [2:0]             credit_class  [NUM_BANKS];
-  logic                   release_valid [NUM_BANKS];
-  logic [INDEX_BITS-1:0]  release_cell  [NUM_BANKS];
-  logic [2:0]             release_class [NUM_BANKS];
-  logic [NUM_CLASSES-1:0] xoff          [NUM_OWNERS];
+  logic                   credit_valid       [NUM_BANKS];
+  logic [5:0]             credit_owner       [NUM_BANKS];
+  logic [2:0]             credit_class       [NUM_BANKS];
+  logic                   release_valid      [NUM_BANKS];
+  logic [INDEX_BITS-1:0]  release_cell       [NUM_BANKS];
+  logic [2:0]             release_class      [NUM_BANKS];
+  logic                   release_pair       [NUM_BANKS];
+  logic [2:0]             release_pair_class [NUM_BANKS];
+  logic [NUM_CLASSES-1:0] xoff               [NUM_OWNERS];
   logic [NUM_OWNERS-1:0]  xoff_change;
 
   mcb_accounting #(
     .NUM_CLASSES (NUM_CLASSES)
   ) u_accounting (
-    .clk               (clk_core),
-    .rst_n             (core_rst_n),
-    .xoff_threshold    (xoff_threshold),
-    .xon_threshold     (xon_threshold),
-    .occupancy_limit   (occupancy_limit),
-    .held_limit        (held_limit),
-    .head_owner_onehot (head_owner_onehot),
-    .head_class        (head_class),
-    .admit_allow       (admit_allow),
-    .charge            (charge),
-    .credit_valid      (credit_valid),
-    .credit_owner      (credit_owner),
-    .credit_class      (credit_class),
-    .release_valid     (release_valid),
-    .release_class     (release_class),
-    .xoff              (xoff),
-    .xoff_change       (xoff_change),
-    .held              (held),
-    .occupancy_owner   (occupancy_owner),
-    .occupancy_class   (occupancy_class),
-    .occupancy_load    (access_valid),
-    .occupancy_value   (occupancy_value)
+    .clk                (clk_core),
+    .rst_n              (core_rst_n),
+    .xoff_threshold     (xoff_threshold),
+    .xon_threshold      (xon_threshold),
+    .occupancy_limit    (occupancy_limit),
+    .held_limit         (held_limit),
+    .head_owner_onehot  (head_owner_onehot),
+    .head_class         (head_class),
+    .admit_allow        (admit_allow),
+    .charge             (charge),
+    .credit_valid       (credit_valid),
+    .credit_owner       (credit_owner),
+    .credit_class       (credit_class),
+    .release_valid      (release_valid),
+    .release_class      (release_class),
+    .release_pair       (release_pair),
+    .release_pair_class (release_pair_class),
+    .xoff               (xoff),
+    .xoff_change        (xoff_change),
+    .held               (held),
+    .occupancy_owner    (occupancy_owner),
+    .occupancy_class    (occupancy_class),
+    .occupancy_load     (access_valid),
+    .occupancy_value    (occupancy_value)
   );
 
   mcb_pause_request #(
@@ -306,6 +310,7 @@ module mcb
     .visible_tail         (visible_tail),
     .release_valid        (release_valid),
     .release_cell         (release_cell),
+    .release_pair         (release_pair),
     .free_pairs           (free_pairs),
     .event_cell           (event_cell),
     .event_empty          (event_empty)
@@ -358,6 +363,8 @@ module mcb
   logic [INDEX_BITS-1:0]  request_cell      [NUM_READERS];
   logic [NUM_READERS-1:0] request_granted;
   logic [NUM_LISTS-1:0]   at_release        [NUM_READERS];
+  logic [NUM_LISTS-1:0]   at_pair_release   [NUM_READERS];
+  logic [NUM_BANKS-1:0]   resolve_pair_step;
   logic [NUM_READERS-1:0] reader_step;
   logic [NUM_READERS-1:0] reader_block;
   logic [INDEX_BITS-1:0]  reader_next       [NUM_READERS];
@@ -392,7 +399,8 @@ module mcb
       .request_desc_only (request_desc_only[reader]),
       .request_list      (request_list[reader]),
       .request_cell      (request_cell[reader]),
-      .at_release        (at_release[reader])
+      .at_release        (at_release[reader]),
+      .at_pair_release   (at_pair_release[reader])
     );
   end
 
@@ -449,67 +457,74 @@ module mcb
   // Read crossbar
   // ---------------------------------------------------------------------------
   mcb_read_crossbar u_crossbar (
-    .clk             (clk_core),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .grant_valid     (grant_valid),
-    .grant_desc_only (grant_desc_only),
-    .grant_list      (grant_list),
-    .grant_row       (grant_row),
-    .grant_readers   (grant_readers),
-    .resolve_list    (resolve_list),
-    .resolve_readers (resolve_readers),
-    .resolve_word    (resolve_word),
-    .resolve_next    (resolve_next),
-    .pause_level     (pause_level),
-    .pause_forced    (pause_forced),
-    .cell_rdata      (cell_rdata),
-    .reader_step     (reader_step),
-    .reader_block    (reader_block),
-    .reader_next     (reader_next),
-    .resolve_sent    (resolve_sent),
-    .copy_banks      (copy_banks),
-    .copies_sent     (copies_sent),
-    .rd0_valid       (rd0_valid),
-    .rd0_output      (rd0_output),
-    .rd0_priority    (rd0_priority),
-    .rd0_data        (rd0_data),
-    .rd1_valid       (rd1_valid),
-    .rd1_output      (rd1_output),
-    .rd1_priority    (rd1_priority),
-    .rd1_data        (rd1_data),
-    .rd2_valid       (rd2_valid),
-    .rd2_output      (rd2_output),
-    .rd2_priority    (rd2_priority),
-    .rd2_data        (rd2_data),
-    .rd3_valid       (rd3_valid),
-    .rd3_output      (rd3_output),
-    .rd3_priority    (rd3_priority),
-    .rd3_data        (rd3_data)
+    .clk               (clk_core),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .grant_valid       (grant_valid),
+    .grant_desc_only   (grant_desc_only),
+    .grant_list        (grant_list),
+    .grant_row         (grant_row),
+    .grant_readers     (grant_readers),
+    .resolve_list      (resolve_list),
+    .resolve_readers   (resolve_readers),
+    .resolve_word      (resolve_word),
+    .resolve_next      (resolve_next),
+    .visible_tail      (visible_tail),
+    .pause_level       (pause_level),
+    .pause_forced      (pause_forced),
+    .cell_rdata        (cell_rdata),
+    .reader_step       (reader_step),
+    .reader_block      (reader_block),
+    .reader_next       (reader_next),
+    .resolve_pair_step (resolve_pair_step),
+    .resolve_sent      (resolve_sent),
+    .copy_banks        (copy_banks),
+    .copies_sent       (copies_sent),
+    .rd0_valid         (rd0_valid),
+    .rd0_output        (rd0_output),
+    .rd0_priority      (rd0_priority),
+    .rd0_data          (rd0_data),
+    .rd1_valid         (rd1_valid),
+    .rd1_output        (rd1_output),
+    .rd1_priority      (rd1_priority),
+    .rd1_data          (rd1_data),
+    .rd2_valid         (rd2_valid),
+    .rd2_output        (rd2_output),
+    .rd2_priority      (rd2_priority),
+    .rd2_data          (rd2_data),
+    .rd3_valid         (rd3_valid),
+    .rd3_output        (rd3_output),
+    .rd3_priority      (rd3_priority),
+    .rd3_data          (rd3_data)
   );
 
   // ---------------------------------------------------------------------------
   // List retire
   // ---------------------------------------------------------------------------
   mcb_list_retire u_list_retire (
-    .clk               (clk_core),
-    .rst_n             (core_rst_n),
-    .resolve_valid     (resolve_valid),
-    .resolve_desc_only (resolve_desc_only),
-    .resolve_row       (resolve_row),
-    .resolve_list      (resolve_list),
-    .resolve_desc      (resolve_desc),
-    .resolve_next      (resolve_next),
-    .written_count     (written_count),
-    .copy_banks        (copy_banks),
-    .at_release        (at_release),
-    .release_pointer   (release_pointer),
-    .release_valid     (release_valid),
-    .release_cell      (release_cell),
-    .release_class     (release_class),
-    .credit_valid      (credit_valid),
-    .credit_owner      (credit_owner),
-    .credit_class      (credit_class)
+    .clk                (clk_core),
+    .rst_n              (core_rst_n),
+    .resolve_valid      (resolve_valid),
+    .resolve_desc_only  (resolve_desc_only),
+    .resolve_row        (resolve_row),
+    .resolve_list       (resolve_list),
+    .resolve_desc       (resolve_desc),
+    .resolve_next       (resolve_next),
+    .resolve_word       (resolve_word),
+    .resolve_pair_step  (resolve_pair_step),
+    .written_count      (written_count),
+    .copy_banks         (copy_banks),
+    .at_release         (at_release),
+    .at_pair_release    (at_pair_release),
+    .release_pointer    (release_pointer),
+    .release_valid      (release_valid),
+    .release_cell       (release_cell),
+    .release_class      (release_class),
+    .release_pair       (release_pair),
+    .release_pair_class (release_pair_class),
+    .credit_valid       (credit_valid),
+    .credit_owner       (credit_owner),
+    .credit_class       (credit_class)
   );
 
 endmodule

@@ -34,6 +34,8 @@ module mcb_accounting
   input  logic [2:0]             credit_class  [NUM_BANKS],
   input  logic                   release_valid [NUM_BANKS],
   input  logic [2:0]             release_class [NUM_BANKS],
+  input  logic                   release_pair [NUM_BANKS],
+  input  logic [2:0]             release_pair_class [NUM_BANKS],
 
   // ---------------------------------------------------------------------------
   // State
@@ -268,14 +270,20 @@ module mcb_accounting
   // Held cells per class
   // ---------------------------------------------------------------------------
   for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : held_slice
-    logic [NUM_BANKS-1:0] release_hit;
-    logic [2:0]           release_count;
+    logic [2*NUM_BANKS-1:0] release_hit;
+    logic [3:0]             release_count;
 
     for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : release_match
-      assign release_hit[bank] = release_valid[bank] & (release_class[bank] == 3'(class_index));
+      assign release_hit[2*bank]   = release_valid[bank] & (release_class[bank] == 3'(class_index));
+      assign release_hit[2*bank+1] = release_pair[bank] & (release_pair_class[bank] == 3'(class_index));
     end
 
-    assign release_count = 3'(release_hit[0]) + 3'(release_hit[1]) + 3'(release_hit[2]) + 3'(release_hit[3]);
+    always_comb begin
+      release_count = '0;
+      for (int hit = 0; hit < 2 * NUM_BANKS; hit++) begin
+        release_count = release_count + 4'(release_hit[hit]);
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -47,6 +47,7 @@ module mcb_cell_writer
   // ---------------------------------------------------------------------------
   input  logic                    release_valid [NUM_BANKS],
   input  logic [INDEX_BITS-1:0]   release_cell  [NUM_BANKS],
+  input  logic                    release_pair  [NUM_BANKS],
 
   // ---------------------------------------------------------------------------
   // Status and statistics
@@ -246,7 +247,8 @@ module mcb_cell_writer
   // A pair is returned when its second cell is released. Each bank decodes
   // only its own return, because release b always carries a cell of bank b.
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : pair_return
-    assign return_valid[bank] = release_valid[bank] & release_cell[bank][0] & (release_cell[bank][INDEX_BITS-1 -: 2] == 2'(bank));
+    assign return_valid[bank] = release_valid[bank] & (release_cell[bank][0] | release_pair[bank])
+                                & (release_cell[bank][INDEX_BITS-1 -: 2] == 2'(bank));
   end
 
   assign return_count = 3'(return_valid[0]) + 3'(return_valid[1]) + 3'(return_valid[2]) + 3'(return_valid[3]);

@@ -13,13 +13,18 @@ module mcb_list_retire
   input  logic [2:0]            resolve_list [NUM_BANKS],
   input  logic [31:0]           resolve_desc [NUM_BANKS],
   input  logic [INDEX_BITS-1:0] resolve_next [NUM_BANKS],
+  input  logic [63:0]           resolve_word [NUM_BANKS],
+  input  logic [NUM_BANKS-1:0]  resolve_pair_step,
   input  logic [3:0]            written_count [NUM_BANKS],
   input  logic [NUM_BANKS-1:0]  copy_banks,
   input  logic [NUM_LISTS-1:0]  at_release [NUM_READERS],
+  input  logic [NUM_LISTS-1:0]  at_pair_release [NUM_READERS],
   output logic [INDEX_BITS-1:0] release_pointer [NUM_LISTS],
   output logic                  release_valid [NUM_BANKS],
   output logic [INDEX_BITS-1:0] release_cell [NUM_BANKS],
   output logic [2:0]            release_class [NUM_BANKS],
+  output logic                  release_pair [NUM_BANKS],
+  output logic [2:0]            release_pair_class [NUM_BANKS],
   output logic                  credit_valid [NUM_BANKS],
   output logic [5:0]            credit_owner [NUM_BANKS],
   output logic [2:0]            credit_class [NUM_BANKS]
@@ -31,8 +36,14 @@ module mcb_list_retire
   logic [INDEX_BITS-1:0]  check_next [NUM_BANKS];
   logic [2:0]             check_class [NUM_BANKS];
   logic [INDEX_BITS-1:0]  check_cell [NUM_BANKS];
+  logic                   check_pair [NUM_BANKS];
+  logic [INDEX_BITS-1:0]  check_pair_next [NUM_BANKS];
+  logic [2:0]             check_pair_class [NUM_BANKS];
   logic [NUM_READERS-1:0] waiting [NUM_BANKS];
+  logic [NUM_READERS-1:0] pair_waiting [NUM_BANKS];
   logic                   release_now [NUM_BANKS];
+  logic                   pair_now [NUM_BANKS];
+  logic [INDEX_BITS-1:0]  release_next [NUM_BANKS];
   logic [NUM_LISTS-1:0]   list_release;
   logic [INDEX_BITS-1:0]  list_next [NUM_LISTS];
   logic                   sent_valid [NUM_BANKS];
@@ -63,6 +74,9 @@ module mcb_list_retire
       check_list[b] <= resolve_list[b];
       check_next[b] <= resolve_next[b];
       check_class[b] <= resolve_desc[b][DESC_CLASS_LSB +: 3];
+      check_pair[b] <= resolve_pair_step[b];
+      check_pair_next[b] <= resolve_word[b][32 + DESC_NEXT_LSB +: INDEX_BITS];
+      check_pair_class[b] <= resolve_word[b][32 + DESC_CLASS_LSB +: 3];
     end
   end
 
@@ -71,8 +85,11 @@ module mcb_list_retire
       check_cell[b] = {2'(b), check_row[b]};
       for (int r = 0; r < NUM_READERS; r++) begin
         waiting[b][r] = at_release[r][check_list[b]];
+        pair_waiting[b][r] = at_pair_release[r][check_list[b]];
       end
       release_now[b] = check_valid[b] && (check_cell[b] == release_pointer[check_list[b]]) && !(|waiting[b]);
+      pair_now[b] = release_now[b] && check_pair[b] && !(|pair_waiting[b]);
+      release_next[b] = pair_now[b] ? check_pair_next[b] : check_next[b];
     end
   end
 
@@ -80,7 +97,9 @@ module mcb_list_retire
   // Release pointers
   // ---------------------------------------------------------------------------
   // Only the cell at the pointer can be released, so each list sees at most
-  // one release per cycle.
+  // one release per cycle, of one cell or of both halves of its pair. The
+  // half-1 cell of a pair step is never granted again, so it leaves with its
+  // half-0 cell unless a head still stands on it.
   always_comb begin
     for (int p = 0; p < NUM_LISTS; p++) begin
       list_release[p] = 1'b0;
@@ -88,7 +107,7 @@ module mcb_list_retire
       for (int b = 0; b < NUM_BANKS; b++) begin
         if (release_now[b] && (check_list[b] == 3'(p))) begin
           list_release[p] = 1'b1;
-          list_next[p] = list_next[p] | check_next[b];
+          list_next[p] = list_next[p] | release_next[b];
         end
       end
     end
@@ -115,10 +134,12 @@ module mcb_list_retire
     if (!rst_n) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         release_valid[b] <= 1'b0;
+        release_pair[b] <= 1'b0;
       end
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         release_valid[b] <= release_now[b];
+        release_pair[b] <= pair_now[b];
       end
     end
   end
@@ -127,6 +148,7 @@ module mcb_list_retire
     for (int b = 0; b < NUM_BANKS; b++) begin
       release_cell[b] <= check_cell[b];
       release_class[b] <= check_class[b];
+      release_pair_class[b] <= check_pair_class[b];
     end
   end
 

@@ -19,7 +19,8 @@ module mcb_output_reader
   output logic                  request_desc_only,
   output logic [2:0]            request_list,
   output logic [INDEX_BITS-1:0] request_cell,
-  output logic [NUM_LISTS-1:0]  at_release
+  output logic [NUM_LISTS-1:0]  at_release,
+  output logic [NUM_LISTS-1:0]  at_pair_release
 );
 
   logic [INDEX_BITS-1:0] head [NUM_LISTS];
@@ -65,6 +66,8 @@ module mcb_output_reader
       current_head[p] = step_lands[p] ? step_cell : head[p];
       waiting[p] = step_lands[p] ? (step_cell != visible_tail[p]) : (head[p] != visible_tail[p]);
       at_release[p] = step_lands[p] ? (step_cell == release_pointer[p]) : (head[p] == release_pointer[p]);
+      at_pair_release[p] = step_lands[p] ? (step_cell == {release_pointer[p][INDEX_BITS-1:1], 1'b1})
+                                         : (head[p] == {release_pointer[p][INDEX_BITS-1:1], 1'b1});
     end
   end
 

@@ -17,12 +17,14 @@ module mcb_read_crossbar
   input  logic [NUM_READERS-1:0]           resolve_readers [NUM_BANKS],
   input  logic [63:0]                      resolve_word [NUM_BANKS],
   input  logic [INDEX_BITS-1:0]            resolve_next [NUM_BANKS],
+  input  logic [INDEX_BITS-1:0]            visible_tail [NUM_LISTS],
   input  logic [NUM_READERS*NUM_LISTS-1:0] pause_level,
   input  logic                             pause_forced,
   input  logic [CELL_BITS-1:0]             cell_rdata [NUM_BANKS],
   output logic [NUM_READERS-1:0]           reader_step,
   output logic [NUM_READERS-1:0]           reader_block,
   output logic [INDEX_BITS-1:0]            reader_next [NUM_READERS],
+  output logic [NUM_BANKS-1:0]             resolve_pair_step,
   output logic [NUM_BUSES-1:0]             resolve_sent [NUM_BANKS],
   output logic [NUM_BANKS-1:0]             copy_banks,
   output logic [2:0]                       copies_sent,
@@ -56,6 +58,7 @@ module mcb_read_crossbar
   logic [NUM_READERS-1:0] limit_next [NUM_READERS];
   logic [NUM_LISTS-1:0]   list_next [NUM_READERS];
   logic [2*NUM_BANKS-1:0] bitmap_next [NUM_READERS];
+  logic [NUM_BANKS-1:0]   pair_visible_next;
 
   logic [NUM_BANKS-1:0]   order_first;
   logic [NUM_READERS-1:0] wanted_readers;
@@ -65,6 +68,8 @@ module mcb_read_crossbar
   logic [NUM_READERS-1:0] limit_readers [NUM_READERS];
   logic [NUM_LISTS-1:0]   reader_list [NUM_READERS];
   logic [2*NUM_BANKS-1:0] bitmap_select [NUM_READERS];
+  logic [NUM_BANKS-1:0]   pair_visible;
+  logic [INDEX_BITS-1:0]  step_next [NUM_BANKS];
 
   logic [NUM_READERS-1:0] in_grant;
   logic [2*NUM_BANKS-1:0] bitmap_bits [NUM_READERS];
@@ -171,12 +176,25 @@ module mcb_read_crossbar
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Pair mark, set in the read cycle
+  // ---------------------------------------------------------------------------
+  // A half-1 cell that is visible now has its descriptor in the array when
+  // the bank reads at the end of this cycle, so one read serves both halves.
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      pair_visible_next[b] = grant_valid[b] && !grant_row[b][0]
+                             && (visible_tail[grant_list[b]] != {2'(b), grant_row[b][7:1], 1'b1});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_start <= '0;
       order_phase <= '0;
       order_first <= '0;
       wanted_readers <= '0;
+      pair_visible <= '0;
       for (int b = 0; b < NUM_BANKS; b++) begin
         preceding_readers[b] <= '0;
         through_readers[b] <= '0;
@@ -192,6 +210,7 @@ module mcb_read_crossbar
       order_phase <= order_phase + 2'd1;
       order_first <= first_next;
       wanted_readers <= wanted_next;
+      pair_visible <= pair_visible_next;
       for (int b = 0; b < NUM_BANKS; b++) begin
         preceding_readers[b] <= preceding_next[b];
         through_readers[b] <= through_next[b];
@@ -267,8 +286,20 @@ module mcb_read_crossbar
     for (int r = 0; r < NUM_READERS; r++) begin
       reader_next[r] = '0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        reader_next[r] = reader_next[r] | ({INDEX_BITS{resolve_readers[b][r]}} & resolve_next[b]);
+        reader_next[r] = reader_next[r] | ({INDEX_BITS{resolve_readers[b][r]}} & step_next[b]);
       end
+    end
+  end
+
+  // Pair step
+  // A grant steps past its half-1 cell as a whole, and only when none of its
+  // readers needs that cell, paused or not, so the readers of a grant never
+  // part and the half-1 copy count stays untouched.
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      resolve_pair_step[b] = pair_visible[b]
+                             && !(|(resolve_readers[b] & resolve_word[b][32 + DESC_BITMAP_LSB +: NUM_READERS]));
+      step_next[b] = resolve_pair_step[b] ? resolve_word[b][32 + DESC_NEXT_LSB +: INDEX_BITS] : resolve_next[b];
     end
   end
 
