@@ -368,7 +368,9 @@ cycle
 A reader and the write of one cell     They never meet, because a cell is visible only after its data and
                                        descriptor are written.
 A release and a reader's head on one   The cell is released only when no head of its list equals it after
-cell                                   the steps of that cycle.
+cell                                   the steps of that cycle. The half-1 cell of a pair step leaves with
+                                       its half-0 cell under the same rule, and both releases apply to the
+                                       held counts in one cycle.
 Copies for one output and priority     They leave in transfer order.
 Copies across outputs or priorities    The order is free, except that each output takes its highest
                                        eligible priority first.

@@ -254,7 +254,7 @@ The step of the resolve is registered and lands in the head at the end of
 the next cycle, and in that cycle the request logic and the release check
 take the stepped cell from the step register, so the list can be requested
 again at once. One reader therefore reads a list at most once in four
-cycles and steps it by at most one pair, and traffic of a single priority is
+cycles and steps it by at most two cells, and traffic of a single priority is
 held to 250 cells per 1,000 cycles when its readers need both halves of its
 pairs, and to 500 at best (Moccasin-MCB Design Review, row V2). A request that is not granted frees its list in the cycle after the
 grant. The first-copy latency is nine cycles, as cycles 5 to 9 after
@@ -345,20 +345,20 @@ keep merging.
 One descriptor read returns both halves of a pair, so a grant of a half-0
 cell can step its readers past the half-1 cell as well. In the read cycle
 the grant of a half-0 cell is marked when the half-1 cell of its pair is
-visible, that is when ``visible_tail`` of the granted list differs from the
-half-1 cell. The mark is registered with the bus order. Visibility is
-judged at the start of the read cycle, so the half-1 descriptor is in the
-array when the bank reads at edge R+1, as it is for the granted cell itself
-(section 3.3). In the resolve cycle a marked grant takes a pair step when
+visible, that is when ``visible_tail`` of the granted list, as registered at
+edge R, differs from the half-1 cell. Every grant is marked so, a
+descriptor-only grant too, and the mark is registered at edge R+1 beside
+the bus order. The half-1 descriptor is then in the array when the bank
+reads at edge R+1, as the granted cell's own descriptor is (section 3.3). In the resolve cycle a marked grant takes a pair step when
 no granted reader has its bit set in the half-1 bitmap, whether that
 reader is paused or not and whether the grant is descriptor-only or not.
 Each reader of the grant that steps then takes the next field of the
 half-1 descriptor as its next cell. A reader that does not step stays on
 the half-0 cell, as without the pair step.
 
-The step is taken for the whole grant or not at all, so the readers of one
-grant never part. A pair step skips only a cell that none of its readers
-needs, and the copy count of the half-1 cell is neither read nor written
+The pair step is taken for the whole grant or not at all, so every reader
+of the grant that steps lands on the same cell. A pair step skips only a
+cell that none of its readers needs, and the copy count of the half-1 cell is neither read nor written
 by it. With a half-1 cell that some granted reader needs, the grant steps
 one cell, as before. The pair step is what lets an output that stands far
 behind the others, after a long pause, step two cells in one read and catch
@@ -400,9 +400,11 @@ step and no head of the list equals the half-1 cell of the pair either, the
 half-1 cell is released with it, and the release pointer moves to the next
 field of the half-1 descriptor. Otherwise the release pointer moves to the
 next cell of the released cell. It moves at the end of the check cycle. The
-release is registered (``release_*`` two cycles after the resolve), and at
-the end of that cycle the held count of the stored class of each released
-cell falls by one, and a released half-1 cell returns its pair to the
+release is registered (``release_*`` two cycles after the resolve, with a
+pair flag and the class of the half-1 cell beside the cell and its class),
+and at the end of that cycle the held count of the stored class of each
+released cell falls by one, so a held count can fall by up to eight in one
+cycle, and a released half-1 cell returns its pair to the
 free-pair bitmap. The allocator works from a registered free candidate per
 bank, so a returned pair can be reserved from the second cycle after its
 release.
@@ -1285,7 +1287,8 @@ write-back                                           = 738 ps
 Grant and resolve registers  0           0           941 - 28 - 55
 to bank address                                      = 858 ps
 Descriptor read data to      0           0           941 - 28 - 240
-step and copy registers                              = 673 ps less setup
+step, copy and check                                 = 673 ps less setup
+registers
 Cell read data to read bus   0           0           941 - 28 - 240
 register                                             = 673 ps less setup
 Credit to occupancy and      0           +120 ps     941 + 120 - 28
