@@ -69,11 +69,11 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=pause",
+      "+test=pause,pair_step_rate",
       "+test=reset_core",
       "+test=reset_pfc",
       "+test=reset_reg",
-      "+test=conflicts",
+      "+test=conflicts,pair_step",
       "+test=fairness",
       "+test=lossless",
       "+test=registers",

@@ -510,7 +510,8 @@ M7 obstruction removed                      ``M7 is not obstructed over the whol
 =============================
 
 The self-checking testbench ``tb/mcb_tb.sv`` has twelve runs, each chosen by
-``+test=NAME``. The run list is the ``bench`` entry of ``design.json``, from
+``+test=NAME``, where NAME may be a comma-separated list of tests run in turn
+in one simulation. The run list is the ``bench`` entry of ``design.json``, from
 which the ``signoff`` command's bench, gate-level, coverage and mutant checks
 start every run. In every run the bench checks each copy against its cell
 (data, priority, order within one output and priority, exactly once), at most
@@ -525,9 +526,10 @@ Run             Content                                                     Figu
 ``workload``    uniform multicast offered in every cycle, three outputs     ``cells_per_kcycle``,
                 per cell                                                    ``copies_per_kcycle``
 ``latency``     64 lone cells of fanout 1 to 8                              ``first_copy_cycles``
-``pause``       96 pause changes at varied phases, a long pause that fills  ``pause_stop_cycles``
-                a class share, a pause of an unaddressed output, release
-                at a descriptor-only grant
+``pause``       96 pause changes at varied phases, a long pause that fills  ``pause_stop_cycles``,
+                a class share, a pause of an unaddressed output, release    ``catch_up_*``
+                at a descriptor-only grant, then ``pair_step_rate``
+                (section 13.6)
 ``reset_core``  core resets in mid-traffic with an owner in XOFF, register
                 values and restating beats after them
 ``reset_pfc``   PFC resets with ``clk_pfc`` running and stopped
@@ -535,7 +537,8 @@ Run             Content                                                     Figu
 ``conflicts``   bus order rotation, a list tail passing a waiting write,
                 count bypass spacing, release and reuse at one edge,
                 single priority, word halves apart, toggling pauses, a
-                retried cell behind a stream in the bank before its own
+                retried cell behind a stream in the bank before its own,
+                then ``pair_step`` (section 13.6)
 ``fairness``    32 releases of three or four readers onto one bank          ``fairness_spread_cycles``
 ``lossless``    thresholds, XON of every owner, back-to-back admission,
                 held limits, buffer full, refill around a held list
@@ -810,9 +813,9 @@ Run                                 Checks                                      
 ``workload_one_priority``           the ``workload`` traffic on one priority, then   fails, 250 and 750, then 499 and
                                     on two, against 950 cells and 2,850 copies per   1,500
                                     1,000 cycles
-``pause_recovery``                  uniform multicast with the ingress obeying       fails, 915 and 2,742
-                                    XOFF, output 0 paused on every priority for
-                                    20,000 cycles, then cells and copies per 1,000
+``pause_recovery``                  uniform multicast with the ingress obeying       fails, 915 and 2,742, and
+                                    XOFF, output 0 paused on every priority for      passes with 989 and 2,935 on
+                                    20,000 cycles, then cells and copies per 1,000   the RTL of row D13
                                     cycles over the last 10,000 of 20,000 more
 ``bus_starvation``                  a cell for outputs 4 to 7 in bank 1 against a    fails, 150 resolves (600 cycles)
                                     stream for outputs 0 to 3 in banks 2, 3 and 0,   missed in one trial, 4 in another
@@ -918,6 +921,111 @@ fields.
    ERROR cycle 509353: reset_core_reg_changing_fields: 54 of 549 accesses, resets at edges 28 to 70: reg_rdata changed from 000003ca to 00000040 under reg_ack (read of LIMIT_0, host hold 0, reset at edge 28 of the request)
    ERROR cycle 509353: reset_core_reg_changing_fields: 90 of 549 accesses, resets at edges 34 to 74: LIMIT_0 reads 00000000 after a write of 00000064 (write of LIMIT_0, host hold 0, reset at edge 34 of the request)
    ERROR cycle 509353: reset_core_reg_changing_fields: 17 of 549 accesses, resets at edges 35 to 74: register 015 reads 00000000, not its reset value 00000020 (write of XOFF_1, host hold 0, reset at edge 35 of the request)
+
+13.6 Pair Step Runs
+===================
+
+Two tests cover the pair step and pair release of the Moccasin-MCB
+Specification, sections 4.3.1 and 4.5. The bench check holds its limit of
+twelve runs, so they run after ``conflicts`` and ``pause`` in the same
+simulations. Each also runs alone by name. The bench knows the half of every
+cell, because cell k of a list since reset lies in half k mod 2.
+
+``pair_step`` (72 µs simulated) checks every copy with the scoreboard in the
+cases below, and the store for leaks twice.
+
+* Lagging outputs. Output 0 on list 2 (100 pairs) and outputs 3 and 6 on
+  list 5 (60 pairs) are paused while every half-0 cell and one half-1 cell
+  in four goes to them, and catch up after release while more cells arrive.
+* Alternating halves. On two lists the half-0 and half-1 cells go to
+  disjoint sets of outputs, with random pause changes.
+* A head on the half-1 cell. Output b waits paused on a half-1 cell and
+  output a on its half-0 cell. When a passes both with a pair step, only the
+  half-0 cell may leave, so ``HELD`` must read 3 and ``STATUS`` must agree.
+* A paused reader destined for the half-1 cell in the same grant, in eight
+  trials, four of them with every output paused so that the grant is
+  descriptor-only. ``HELD`` and ``STATUS`` show the reader stopped on the
+  half-1 cell, and its copy comes after its release.
+* A descriptor-only walk. A reader takes one copy, is paused again, and
+  passes the rest of its list alone. ``HELD`` must read 0 and ``STATUS`` 496
+  while it is still paused.
+* A half-1 cell taken 1 to 6 cycles after its visible half-0 cell, for
+  output 7 alone or also for a reader of the grant, with output 7 held on an
+  older cell. A fill just before leaves stale bitmaps and next fields in
+  the old half-1 descriptors, so a pair step before visibility follows a
+  stale pointer or skips a copy. The run fails if gaps 1 to 5 are not all met.
+* A pause change of one reader from 3 cycles before its half-0 cell is taken
+  to 9 after, at two phases a cycle, in 192 trials. A guard requires the
+  outcome to change at step 8 of 24 or later, so the sweep covers changes
+  before the request, between request and resolve, and after the resolve.
+* No leak. After the traffic every ``HELD`` and ``OCC`` register and the
+  statistics read 0 and ``STATUS`` reads 496. The store is then filled on
+  one list with every output paused on it, and exactly
+  2 (start / 2 + 497) + 1 - start cells must be taken (994 or 995), with
+  ``STATUS`` at 0 and ``HELD`` at that count. One leaked pair takes two cells
+  off. The list is drained and the first check repeated.
+
+``pair_step_rate`` (11 µs) pauses one output until the others have all
+their copies, and then lets it read its list alone. Its read period is
+measured first on cells that all go to it, where no pair step can happen
+(4.00 cycles). The bench then counts the reads that the pair step rule
+allows, and fails when the span from first to last copy exceeds the period
+times that count plus 4 cycles. The figures of the run alone
+(``tb/review_runs.sh pair_step_rate``, seed 1) are given below as span in
+cycles, then reads with and without the pair step. The traffic depends on
+the timing of the copies, so the two RTLs draw different cells.
+
+==================================  ======================  ======================
+Case                                RTL before D13          RTL of D13
+==================================  ======================  ======================
+List 3, half-0 cells to output 0    508, 78 and 127 reads   316, 79 and 126 reads
+                                    (fails, bound 316)      (passes)
+List 6, 3 of 8 outputs, output 5    432, 75 and 108 reads   360, 90 and 127 reads
+                                    (fails, bound 304)      (passes)
+==================================  ======================  ======================
+
+On the RTL before D13 ``pair_step`` passes, since that RTL is slower but
+correct. On the RTL of D13 both tests pass alone and in their chained runs.
+``signoff run signoff/mcb.toml --only lock,design,bench,coverage,mutants``
+(``-j 4``) on the RTL of D13 gave the lines below, with ``29 of 30 caught``
+and ``20 of 20 caught``, lines and branches at 100 %, and mutant 23 still
+the only survivor::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 18 s
+   PASS  bench        17 of 17 items passed, 108 s
+   PASS  coverage     3 of 3 items passed, 141 s
+   PASS  mutants      2 of 2 items passed, 432 s
+           note: survivor 23 (all): rtl/mcb_read_crossbar.sv:192: bit 0 of a constant inverted in 'if (!rst_n) begin', in the logic of u_crossbar.order_start (Yosys's $mux, pin A, bit 0 of 2)
+
+Each check was seen to fail on a copy of the testbench with one fault
+selected by a plusarg, made outside the repository and not kept, on the
+RTL before D13. The copies and their outcomes are given below.
+
+=============================================  ===============================================
+Fault in the copy of the testbench             Outcome
+=============================================  ===============================================
+Monitor drops the half-1 copy of a paused      copies missing, then one copy that never came
+output
+``HELD`` expected at 2 after a pair release    ``STATUS`` 1EE against 1EF and ``HELD`` 3
+behind a head                                  against 2, on both lists
+One extra cell for the walking reader, as a    ``HELD_0`` and ``HELD_1`` read 1 against 0
+leaked cell
+A half-1 cell held behind a paused output and  ``STATUS`` 495, ``HELD`` 1, the fill takes 993
+taken off the scoreboard                       cells against 995
+Half-1 arrival gaps cut to 1 and 2             the gap guard fails
+Pause sweep started 5 cycles late              the guard on the change of outcome fails
+Expected ``HELD`` of a lagging output raised   fails on both lists
+by one
+``HELD`` of the paused half-1 reader expected  fails in every trial
+at 0
+=============================================  ===============================================
+
+The pair step runs have not been run on the synthesized or final netlist
+outside the sign-off command's gate-level check. No test shows a pair step
+taken per reader rather than per grant. Copies stay correct then and only
+the rate of uniform multicast falls, which the ``workload`` limit of 950
+cells would show.
 
 ==================
 15 Static IR Check

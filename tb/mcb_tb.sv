@@ -4634,38 +4634,674 @@ module mcb_tb;
   endtask
 
   // ===========================================================================
-  // Main
+  // Pair step: helpers
   // ===========================================================================
-  initial begin : main
-    longint watchdog_ns;
-    int     seed;
-    void'($value$plusargs("test=%s", test_name));
-    trace_on = $test$plusargs("trace");
-    if ($value$plusargs("seed=%d", seed)) begin
-      random_state = mix64(64'(seed)) | 64'd1;
+  // Cell k of a list since the last core reset lies in half k mod 2 of its
+  // pair, so list_sent gives the half of the next cell sent on each list.
+  task automatic sync_list_sent(input string what);
+    bit sent;
+    wait_sent(4000, sent);
+    if (!sent) begin
+      fail($sformatf("%s: cells still waiting to be accepted", what));
     end
     for (int p = 0; p < NUM_PRIORITIES; p++) begin
-      list_count[p] = 0;
+      list_sent[p] = int'(list_count[p]);
     end
-    for (int o = 0; o < NUM_OUTPUTS; o++) begin
-      output_copies[o] = 0;
-      for (int p = 0; p < NUM_PRIORITIES; p++) begin
-        list_copies[o][p] = 0;
+  endtask
+
+  function automatic logic [63:0] list_level(input int list, input int output_index);
+    return 64'd1 << (8 * output_index + list);
+  endfunction
+
+  task automatic send_halves(input int list, input logic [7:0] half0_bitmap, input logic [7:0] half1_bitmap);
+    send_on_list(list, (list_sent[list] % 2 == 0) ? half0_bitmap : half1_bitmap);
+  endtask
+
+  // the next cell of the list goes to half 0, by a cell that the outputs in
+  // the mask take at once
+  task automatic align_to_half0(input int list, input logic [7:0] outputs, input string what);
+    if (list_sent[list] % 2 == 1) begin
+      send_on_list(list, random_bitmap(1, outputs));
+      wait_list_copies(list, outputs, 300, what);
+    end
+  endtask
+
+  task automatic wait_list_copies(input int list, input logic [7:0] outputs, input int limit, input string what);
+    int waited;
+    bit done;
+    waited = 0;
+    done = 1'b0;
+    while (!done && waited <= limit) begin
+      done = !offers_pending();
+      for (int o = 0; o < NUM_OUTPUTS; o++) begin
+        if (outputs[o] && expected[o][list].size() > 0) begin
+          done = 1'b0;
+        end
+      end
+      if (!done) begin
+        @(posedge clk_core);
+        waited++;
       end
     end
+    if (!done) begin
+      fail($sformatf("%s: copies of list %0d for outputs %02h missing after %0d cycles", what, list, outputs,
+                     limit));
+    end
+  endtask
 
-    watchdog_ns = 150000;
-    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
-    fork
-      begin
-        #(real'(watchdog_ns));
-        fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
-        finish_bench();
+  // the index of the cell in cell_header is returned once it is taken
+  task automatic send_when_taken(input int list, input logic [7:0] bitmap, output int id);
+    id = cell_header.size() + offer_queue.size() + ((offer_valid && !offer_taken) ? 1 : 0);
+    send_on_list(list, bitmap);
+    for (int waited = 0; waited < 100 && cell_header.size() <= id; waited++) begin
+      @(posedge clk_core);
+    end
+    if (cell_header.size() <= id) begin
+      fail($sformatf("cell on list %0d not accepted within 100 cycles", list));
+    end
+  endtask
+
+  // A list holds the pairs from its oldest held cell to its tail slot, and its
+  // reserved pair, so the held cells of each list give HELD_c and STATUS.
+  task automatic expect_held(input int held [NUM_PRIORITIES], input string what);
+    longint start_count [NUM_PRIORITIES];
+    longint held_count [NUM_PRIORITIES];
+    int     held_sum [MAX_CLASSES];
+    for (int c = 0; c < MAX_CLASSES; c++) begin
+      held_sum[c] = 0;
+    end
+    for (int p = 0; p < NUM_PRIORITIES; p++) begin
+      start_count[p] = list_count[p] - held[p];
+      held_count[p] = held[p];
+      held_sum[prio_class_model[p]] += held[p];
+    end
+    reg_expect(ADDR_STATUS, 32'(expected_free_pairs(start_count, held_count)), {what, ": STATUS"});
+    for (int c = 0; c < num_classes; c++) begin
+      reg_expect(ADDR_HELD + 12'(c), 32'(held_sum[c]), $sformatf("%s: HELD_%0d", what, c));
+    end
+  endtask
+
+  // Readers past their last copy still step through the rest of a list, one
+  // read in four cycles, and the list is released behind the slowest of them.
+  task automatic wait_released();
+    wait_cycles(400);
+  endtask
+
+  task automatic expect_list_held(input int list, input int cells, input string what);
+    int held [NUM_PRIORITIES];
+    for (int p = 0; p < NUM_PRIORITIES; p++) begin
+      held[p] = (p == list) ? cells : 0;
+    end
+    expect_held(held, what);
+  endtask
+
+  // ===========================================================================
+  // Pair step: store capacity
+  // ===========================================================================
+  // Every output is paused on one list and cells are offered until admission
+  // stops. The other lists keep their open and reserved pairs, so the list
+  // takes all 496 free pairs and exactly the cells up to the half-0 cell of
+  // its last pair are admitted. A pair that never came back leaves two cells
+  // fewer. Every half-1 cell goes to output 7 alone, which leaves that bitmap
+  // in the half-1 descriptors of the store for the runs that follow.
+  task automatic fill_store(input int list, input string what);
+    int start;
+    int last_index;
+    int admitted;
+    int cls;
+    sync_list_sent(what);
+    start = list_sent[list];
+
+    // half 0 of the last of its 498 pairs: open, reserved and the 496 free
+    last_index = 2 * (start / 2 + NUM_PAIRS - RESET_PAIRS + 1);
+    cls = prio_class_model[list];
+    set_pause(pfc_pause | priority_levels(list, 8'hFF), 0.3);
+    wait_cycles(10);
+    for (int i = start; i <= last_index + 4; i++) begin
+      send_halves(list, random_bitmap(1 + random_below(3), 8'hFF), 8'h80);
+    end
+    for (int waited = 0; waited < 4000 && ready_low_run < 200; waited++) begin
+      @(posedge clk_core);
+    end
+    if (ready_low_run < 200) begin
+      fail($sformatf("%s: wr_ready never fell with every output paused on list %0d", what, list));
+    end
+
+    // the last two cells taken wait in the write port
+    admitted = int'(list_count[list]) - start - 2;
+    if (admitted != last_index + 1 - start) begin
+      fail($sformatf("%s: %0d cells admitted on list %0d from cell %0d of the list, expected %0d", what,
+                     admitted, list, start, last_index + 1 - start));
+    end
+    reg_expect(ADDR_STATUS, 32'd0, {what, ": STATUS with the store full"});
+    for (int c = 0; c < num_classes; c++) begin
+      reg_expect(ADDR_HELD + 12'(c), (c == cls) ? 32'(admitted) : 32'd0,
+                 $sformatf("%s: HELD_%0d with the store full", what, c));
+    end
+    set_pause(pfc_pause & ~priority_levels(list, 8'hFF), 0.6);
+    wait_drain(30000, what);
+    wait_released();
+  endtask
+
+  // quiet counters, then the whole store filled and drained again
+  task automatic no_leak(input int list, input string what);
+    check_quiet(1'b1, '0, {what, " before the fill"});
+    fill_store(list, what);
+    check_quiet(1'b1, '0, {what, " after the fill"});
+  endtask
+
+  // ===========================================================================
+  // Test: pair_step
+  // ===========================================================================
+  // The lagging outputs are paused on the list while the others take their
+  // copies. Every half-0 cell goes to them and a half-1 cell one time in four,
+  // so once released they read the list by themselves and pass most half-1
+  // cells with the read of the half-0 cell. More cells arrive, with gaps,
+  // while they catch up.
+  task automatic lagging_outputs(input int list, input logic [7:0] lagging, input int pairs, input string what);
+    logic [7:0] others;
+    logic [7:0] bitmap;
+    bit         sent;
+
+    sync_list_sent(what);
+    align_to_half0(list, ~lagging, what);
+    set_pause(pfc_pause | priority_levels(list, lagging), 0.3);
+    wait_cycles(10);
+    for (int i = 0; i < 2 * pairs; i++) begin
+      others = random_bitmap(1 + random_below(3), ~lagging);
+      if (i % 2 == 0) begin
+        bitmap = others | lagging;
+      end else if (random_below(4) == 0) begin
+        bitmap = others | (lagging & 8'(random64()));
+      end else begin
+        bitmap = others;
       end
-    join_none
+      send_on_list(list, bitmap);
+    end
+    wait_list_copies(list, ~lagging, 4 * 2 * pairs + 200, what);
+    wait_cycles(20);
+    expect_list_held(list, 2 * pairs, {what, ", lagging outputs paused"});
 
-    start_run();
-    case (test_name)
+    set_pause(pfc_pause & ~priority_levels(list, lagging), 0.6);
+    for (int i = 0; i < pairs; i++) begin
+      others = random_bitmap(1 + random_below(2), ~lagging);
+      send_halves(list, others | lagging, (random_below(3) == 0) ? others | lagging : others);
+      if (random_below(3) == 0) begin
+        wait_sent(100, sent);
+        wait_cycles(random_below(7));
+      end
+    end
+    wait_drain(8 * 3 * pairs + 500, what);
+    wait_released();
+    check_quiet(1'b0, sample_owners(), what);
+  endtask
+
+  // Half-0 and half-1 cells of two lists go to disjoint sets of outputs, so a
+  // reader is destined for one half of each pair or for neither. Random pause
+  // changes part the readers, so that grants carry only some of them and a
+  // reader is alone on a list with either half addressed to it.
+  task automatic alternating_halves(input int list_a, input int list_b, input int rounds, input string what);
+    logic [7:0]  half0;
+    logic [7:0]  half1;
+    logic [63:0] levels;
+    int          flip;
+    bit          sent;
+    sync_list_sent(what);
+    for (int round = 0; round < rounds; round++) begin
+      half0 = random_bitmap(1 + random_below(3), 8'hFF);
+      half1 = random_bitmap(1 + random_below(2), ~half0);
+      for (int k = 0; k < 8; k++) begin
+        send_halves((k % 2 == 0) ? list_a : list_b, half0, half1);
+      end
+      wait_sent(200, sent);
+      wait_cycles(random_below(9));
+      if (round % 8 == 7) begin
+        set_pause('0, 0.15 + 0.1 * (round % 7));
+      end else if (random_below(3) != 0) begin
+        levels = pfc_pause;
+        flip = random_below(NUM_OUTPUTS);
+        levels ^= list_level((random_below(2) == 0) ? list_a : list_b, flip);
+        set_pause(levels, 0.1 + 0.1 * random_below(8));
+      end
+    end
+    set_pause('0, 0.6);
+    wait_drain(8000, what);
+    wait_released();
+    check_quiet(1'b0, sample_owners(), what);
+  endtask
+
+  // Output b waits paused on a half-1 cell that it needs and output a waits
+  // paused on the half-0 cell before it. Released alone, a reads the half-0
+  // cell and passes the half-1 cell by a pair step. The half-0 cell is then
+  // released, and the half-1 cell stays held until b has its copy.
+  task automatic release_behind_half1(input int list, input int a, input int b, input string what);
+    logic [7:0] others;
+    int         helper;
+    sync_list_sent(what);
+    others = ~(8'(1 << a) | 8'(1 << b));
+    helper = (a + 1) % NUM_OUTPUTS == b ? (a + 2) % NUM_OUTPUTS : (a + 1) % NUM_OUTPUTS;
+    align_to_half0(list, others, what);
+    set_pause(pfc_pause | list_level(list, a) | list_level(list, b), 0.3);
+    wait_cycles(10);
+    send_on_list(list, 8'(1 << a) | 8'(1 << helper));
+    send_on_list(list, 8'(1 << b) | 8'(1 << helper));
+    send_on_list(list, 8'(1 << helper));
+    send_on_list(list, random_bitmap(2, others));
+    wait_list_copies(list, others, 300, what);
+    wait_cycles(20);
+    expect_list_held(list, 4, {what, ", both paused"});
+
+    set_pause(pfc_pause & ~list_level(list, a), 0.3);
+    wait_list_copies(list, 8'(1 << a), 300, what);
+    wait_cycles(30);
+    expect_list_held(list, 3, {what, ", half-0 cell passed"});
+
+    set_pause(pfc_pause & ~list_level(list, b), 0.6);
+    wait_list_copies(list, 8'hFF, 300, what);
+    wait_cycles(30);
+    expect_list_held(list, 0, {what, ", both released"});
+  endtask
+
+  // Output p is paused and destined for the half-1 cell alone. It shares the
+  // grant of the half-0 cell with the other readers, so that grant must step
+  // one cell and p must wait on the half-1 cell. With every output paused the
+  // grant is descriptor-only, and the reader destined for the half-0 cell
+  // waits on it.
+  task automatic paused_half1_reader(input int list, input int p, input bit all_paused, input string what);
+    logic [7:0]  others;
+    logic [7:0]  half0;
+    logic [63:0] levels;
+    sync_list_sent(what);
+    others = ~8'(1 << p);
+    align_to_half0(list, others, what);
+    levels = all_paused ? priority_levels(list, 8'hFF) : list_level(list, p);
+    set_pause(pfc_pause | levels, 0.3);
+    wait_cycles(10);
+    half0 = all_paused ? 8'(1 << ((p + 3) % NUM_OUTPUTS)) : random_bitmap(1 + random_below(3), others);
+    send_on_list(list, half0);
+    send_on_list(list, 8'(1 << p));
+    wait_list_copies(list, all_paused ? 8'h00 : others, 300, what);
+    wait_cycles(30);
+    expect_list_held(list, all_paused ? 2 : 1, {what, ", paused"});
+    set_pause(pfc_pause & ~levels, 0.6);
+    wait_list_copies(list, 8'hFF, 300, what);
+  endtask
+
+  // The walker takes the copy of the first cell and is paused again at once,
+  // so it reads the rest of the list alone, by descriptor-only grants that
+  // take pair steps. No later cell goes to it, so no cell of the list may be
+  // held once it has passed them, while it is still paused.
+  task automatic descriptor_only_walk(input int list, input int walker, input int pairs, input string what);
+    logic [7:0]  others;
+    logic [63:0] level;
+    sync_list_sent(what);
+    others = ~8'(1 << walker);
+    level = list_level(list, walker);
+    align_to_half0(list, others, what);
+    set_pause(pfc_pause | level, 0.3);
+    wait_cycles(10);
+    send_on_list(list, 8'(1 << walker) | random_bitmap(1, others));
+    for (int i = 1; i < 2 * pairs; i++) begin
+      send_on_list(list, random_bitmap(1 + random_below(3), others));
+    end
+    wait_list_copies(list, others, 4 * 2 * pairs + 200, what);
+    wait_cycles(20);
+    expect_list_held(list, 2 * pairs, {what, ", walker paused on the first cell"});
+
+    set_pause(pfc_pause & ~level, 0.3);
+    wait_list_copies(list, 8'(1 << walker), 100, what);
+    apply_pause(pfc_pause | level);
+    wait_cycles(6 * 2 * pairs + 40);
+    expect_list_held(list, 0, {what, ", walker paused again past every cell"});
+    set_pause(pfc_pause & ~level, 0.6);
+    wait_cycles(20);
+  endtask
+
+  // Output 7 waits paused on an old cell of the list and so stays out of every
+  // grant. Readers 0 to 6 can then take pair steps over half-1 cells that go
+  // to output 7 alone. The index of the old cell in its list is returned.
+  task automatic hold_anchor(input int list, input string what, output int anchor_index);
+    sync_list_sent(what);
+    set_pause(pfc_pause | list_level(list, 7), 0.3);
+    wait_cycles(10);
+    anchor_index = list_sent[list];
+    send_on_list(list, 8'h80 | random_bitmap(1, 8'h7F));
+    align_to_half0(list, 8'h7F, what);
+    wait_list_copies(list, 8'h7F, 300, what);
+  endtask
+
+  task automatic release_anchor(input int list, input int anchor_index, input string what);
+    wait_cycles(20);
+    expect_list_held(list, int'(list_count[list]) - anchor_index, {what, ", output 7 paused on its old cell"});
+    set_pause(pfc_pause & ~list_level(list, 7), 0.6);
+    wait_list_copies(list, 8'hFF, 3000, what);
+    wait_cycles(20);
+    expect_list_held(list, 0, {what, ", output 7 released"});
+  endtask
+
+  // One visible half-0 cell, and its half-1 cell taken 1 to 6 cycles later,
+  // around the read of the half-0 cell by readers 0 to 6. The half-1 cell goes
+  // to output 7, and in half the trials to one of readers 0 to 6 as well. A
+  // pair step is allowed only when the half-1 cell was visible at the start of
+  // the read cycle. Before that its descriptor can still hold an earlier cell,
+  // which the store fill ahead of this run left for output 7 alone, so a pair
+  // step taken too early follows a stale next field or passes a copy that a
+  // front reader needs. With readers 0 to 6 paused the grant is
+  // descriptor-only.
+  task automatic half1_arrival(input int list, input string what);
+    logic [7:0]  half0;
+    logic [7:0]  half1;
+    logic [63:0] front;
+    logic [6:0]  gaps_seen [2];
+    int          anchor_index;
+    int          first_id;
+    int          second_id;
+    int          gap;
+    int          reader;
+    hold_anchor(list, what, anchor_index);
+    front = priority_levels(list, 8'h7F);
+    gaps_seen = '{7'd0, 7'd0};
+    reader = 0;
+    for (int paused = 0; paused < 2; paused++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int wait_count = 0; wait_count < 6; wait_count++) begin
+          reader = (reader + 1) % 7;
+          if (paused == 1) begin
+            set_pause(pfc_pause | front, 0.3);
+            wait_cycles(8);
+            half0 = 8'h80;
+          end else begin
+            half0 = random_bitmap(1 + random_below(3), 8'h7F);
+          end
+          half1 = (kind == 0) ? 8'h80 : 8'h80 | 8'(1 << reader);
+          send_when_taken(list, half0, first_id);
+          wait_cycles(wait_count);
+          send_when_taken(list, half1, second_id);
+          gap = int'(cell_accept_edge[second_id] - cell_accept_edge[first_id]);
+          if (gap < 7) begin
+            gaps_seen[kind][gap] = 1'b1;
+          end
+          wait_cycles(24);
+          if (paused == 1) begin
+            set_pause(pfc_pause & ~front, 0.6);
+          end
+          wait_list_copies(list, 8'h7F, 300, what);
+          wait_cycles(10);
+        end
+      end
+    end
+    if (gaps_seen[0][5:1] != 5'h1F || gaps_seen[1][5:1] != 5'h1F) begin
+      fail($sformatf("%s: half-1 cells taken after the half-0 cell at gaps %b (output 7 alone) and %b (with a front reader), gaps 1 to 5 needed",
+                     what, gaps_seen[0], gaps_seen[1]));
+    end
+    release_anchor(list, anchor_index, what);
+  endtask
+
+  // The pause level of reader r changes from 3 cycles before its half-0 cell
+  // is taken to 9 cycles after, at two phases a cycle, so that it reaches the
+  // core before the request, between the request and the resolve, or after
+  // the resolve of the grant. The half-0 cell goes to r or not, and the half-1
+  // cell to output 7 and r or to output 7 alone. Where the half-0 cell goes to
+  // r, its copy comes within the first-copy limit only when the level was low
+  // in the resolve cycle. The outcome must change within the sweep, and not
+  // before its fifth cycle, so that the sweep reaches back before the request.
+  task automatic pause_change_at_grant(input int list, input string what);
+    localparam int LEAD = 3;
+    logic [7:0]  half0;
+    logic [7:0]  half1;
+    logic [7:0]  others;
+    logic [63:0] level;
+    int          anchor_index;
+    int          first_id;
+    int          trial;
+    int          reader;
+    bit          rising;
+    bit          on_time;
+    bit          first_outcome;
+    int          change_index;
+    int          step;
+    string       outcomes [2];
+    string       change;
+    hold_anchor(list, what, anchor_index);
+    trial = 0;
+    outcomes = '{"", ""};
+    for (int kind = 0; kind < 8; kind++) begin
+      rising = kind[2];
+      change_index = -1;
+      step = 0;
+      for (int shift = 0; shift < 12; shift++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          reader = trial % 7;
+          trial++;
+          others = 8'h7F & ~8'(1 << reader);
+          level = list_level(list, reader);
+          if (!rising) begin
+            set_pause(pfc_pause | level, 0.3);
+            wait_cycles(6);
+          end
+          half0 = random_bitmap(1 + random_below(2), others) | (kind[0] ? 8'(1 << reader) : 8'h00);
+          half1 = 8'h80 | (kind[1] ? 8'(1 << reader) : 8'h00);
+          fork
+            begin
+              wait_cycles(LEAD);
+              first_id = cell_header.size() + offer_queue.size() + ((offer_valid && !offer_taken) ? 1 : 0);
+              send_on_list(list, half0);
+              send_on_list(list, half1);
+            end
+            begin
+              wait_cycles(shift);
+              set_pause(rising ? pfc_pause | level : pfc_pause & ~level, 0.25 + 0.5 * phase);
+            end
+          join
+          wait_cycles(24);
+          set_pause(pfc_pause & ~level, 0.6);
+          wait_list_copies(list, 8'h7F, 300, what);
+          wait_cycles(8);
+          if (kind[0]) begin
+            on_time = cell_copy_edge[8 * first_id + reader] - 1 - cell_accept_edge[first_id] <= LATENCY_LIMIT;
+            if (on_time) begin
+              outcomes[rising] = {outcomes[rising], "c"};
+            end else begin
+              outcomes[rising] = {outcomes[rising], "-"};
+            end
+            if (step == 0) begin
+              first_outcome = on_time;
+            end else if (change_index < 0 && on_time != first_outcome) begin
+              change_index = step;
+            end
+            step++;
+          end
+        end
+      end
+      if (kind[0]) begin
+        outcomes[rising] = {outcomes[rising], " "};
+        if (change_index < 8) begin
+          fail($sformatf("%s: pause change kind %0d, outcome first changed at step %0d of 24 (-1 for never), 8 or later needed",
+                         what, kind, change_index));
+        end
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      if (r == 1) begin
+        change = "rising";
+      end else begin
+        change = "falling";
+      end
+      $display("note: %s, level %s, copy of the half-0 cell within the first-copy limit (c) or held (-): %s", what,
+               change, outcomes[r]);
+    end
+    release_anchor(list, anchor_index, what);
+  endtask
+
+  task automatic test_pair_step();
+    lagging_outputs(2, 8'h01, 100, "pair step: output 0 behind on list 2");
+    lagging_outputs(5, 8'h48, 60, "pair step: outputs 3 and 6 behind on list 5");
+    alternating_halves(1, 6, 48, "pair step: halves for disjoint outputs");
+
+    release_behind_half1(0, 3, 6, "pair step: release behind a half-1 cell on list 0");
+    release_behind_half1(7, 5, 1, "pair step: release behind a half-1 cell on list 7");
+    for (int trial = 0; trial < 8; trial++) begin
+      paused_half1_reader((3 * trial) % NUM_PRIORITIES, trial, trial % 2 == 1,
+                          $sformatf("pair step: paused output %0d destined for the half-1 cell", trial));
+    end
+    descriptor_only_walk(4, 2, 30, "pair step: descriptor-only walk of output 2");
+    descriptor_only_walk(3, 6, 30, "pair step: descriptor-only walk of output 6");
+    no_leak(3, "pair step: store capacity");
+
+    half1_arrival(2, "pair step: half-1 cell arriving at the read on list 2");
+    half1_arrival(5, "pair step: half-1 cell arriving at the read on list 5");
+    pause_change_at_grant(6, "pair step: pause change at the grant on list 6");
+    no_leak(6, "pair step: store capacity at the end");
+  endtask
+
+  // ===========================================================================
+  // Test: pair_step_rate
+  // ===========================================================================
+  // One output is paused on a list until the others have every copy, then
+  // released, so it reads the list alone. Its reads are counted from the cell
+  // it waits on, with a half-0 read also passing the half-1 cell when the
+  // output is not destined for it. The copies must come at the rate that
+  // those reads allow.
+  task automatic catch_up(input int list, input int lagging, input int cells, input int kind,
+                          output longint span, output int pair_reads, output int single_reads);
+    string      what;
+    logic [7:0] lag_bit;
+    logic [7:0] bitmap;
+    int         first_id;
+    int         first_index;
+    int         position;
+    int         reads;
+    int         first_read;
+    int         last_read;
+    int         first_cell;
+    int         last_cell;
+    longint     first_edge;
+    longint     last_edge_seen;
+
+    what = $sformatf("pair step rate: output %0d on list %0d", lagging, list);
+    lag_bit = 8'(1 << lagging);
+    sync_list_sent(what);
+    align_to_half0(list, ~lag_bit, what);
+    set_pause(pfc_pause | list_level(list, lagging), 0.3);
+    wait_cycles(10);
+    first_id = cell_header.size();
+    first_index = list_sent[list];
+    for (int i = 0; i < cells; i++) begin
+      case (kind)
+        0:       bitmap = lag_bit | random_bitmap(random_below(2), ~lag_bit);
+        1:       bitmap = random_bitmap(1 + random_below(2), ~lag_bit) |
+                          ((i % 2 == 0 || random_below(4) == 0) ? lag_bit : 8'h00);
+        default: bitmap = random_bitmap(3, 8'hFF);
+      endcase
+      send_on_list(list, bitmap);
+    end
+    wait_list_copies(list, ~lag_bit, 4 * cells + 200, what);
+    wait_cycles(20);
+
+    // reads from the cell that the output waits on
+    reads = 0;
+    first_read = -1;
+    last_read = -1;
+    first_cell = -1;
+    last_cell = -1;
+    position = 0;
+    while (position < cells) begin
+      if (cell_header[first_id + position][lagging]) begin
+        if (first_read < 0) begin
+          first_read = reads;
+          first_cell = position;
+        end
+        last_read = reads;
+        last_cell = position;
+      end
+      if (first_read >= 0) begin
+        reads++;
+      end
+      if ((first_index + position) % 2 == 0 && position + 1 < cells &&
+          !cell_header[first_id + position + 1][lagging] && first_read >= 0) begin
+        position += 2;
+      end else begin
+        position++;
+      end
+    end
+    pair_reads = last_read - first_read;
+    single_reads = last_cell - first_cell;
+
+    set_pause(pfc_pause & ~list_level(list, lagging), 0.3);
+    wait_list_copies(list, lag_bit, 8 * cells + 200, what);
+    first_edge = -1;
+    last_edge_seen = -1;
+    for (int id = first_id; id < first_id + cells; id++) begin
+      if (cell_header[id][lagging]) begin
+        if (first_edge < 0 || cell_copy_edge[8 * id + lagging] < first_edge) begin
+          first_edge = cell_copy_edge[8 * id + lagging];
+        end
+        if (cell_copy_edge[8 * id + lagging] > last_edge_seen) begin
+          last_edge_seen = cell_copy_edge[8 * id + lagging];
+        end
+      end
+    end
+    span = last_edge_seen - first_edge;
+    $display("note: %s, %0d cycles from the first copy to the last, %0d reads with the pair step, %0d without",
+             what, span, pair_reads, single_reads);
+    wait_cycles(20);
+  endtask
+
+  task automatic test_pair_step_rate();
+    longint span;
+    longint calibration_span;
+    int     pair_reads;
+    int     single_reads;
+    int     period_x100;
+    string  what;
+
+    // every cell for the output, so one read per copy
+    catch_up(4, 2, 64, 0, calibration_span, pair_reads, single_reads);
+    period_x100 = int'(calibration_span * 100 / single_reads);
+    $display("FIGURE catch_up_read_period_x100 %0d", period_x100);
+
+    for (int kind = 1; kind <= 2; kind++) begin
+      if (kind == 1) begin
+        what = "half-0 cells for output 0";
+      end else begin
+        what = "uniform multicast for output 5";
+      end
+      catch_up((kind == 1) ? 3 : 6, (kind == 1) ? 0 : 5, 128, kind, span, pair_reads, single_reads);
+      if (kind == 1) begin
+        $display("FIGURE catch_up_cycles_half0 %0d", span);
+      end else begin
+        $display("FIGURE catch_up_cycles_uniform %0d", span);
+      end
+      if (span * 100 > longint'(period_x100) * pair_reads + 400) begin
+        fail($sformatf("pair step rate, %s: last copy %0d cycles after the first, where %0d reads of %0d.%02d cycles give %0d (%0d reads without the pair step)",
+                       what, span, pair_reads, period_x100 / 100, period_x100 % 100,
+                       longint'(period_x100) * pair_reads / 100, single_reads));
+      end
+    end
+    wait_drain(2000, "pair step rate");
+    check_quiet(1'b1, '0, "pair step rate");
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+  // A run can chain several tests, separated by commas in +test=.
+  function automatic void split_tests(input string names, output string tests [$]);
+    int start;
+    tests.delete();
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        if (i > start) begin
+          tests.push_back(names.substr(start, i - 1));
+        end
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
       "workload":   test_workload();
       "latency":    test_latency();
       "pause":      test_pause();
@@ -4684,8 +5320,46 @@ module mcb_tb;
       "reset_pfc_paused":      test_reset_pfc_paused();
       "reset_core_reg_access": test_reset_core_reg_access();
       "reset_core_reg_changing_fields": test_reset_core_reg_changing_fields();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "pair_step":             test_pair_step();
+      "pair_step_rate":        test_pair_step_rate();
+      default:      fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin : main
+    longint watchdog_ns;
+    int     seed;
+    string  test_names [$];
+    void'($value$plusargs("test=%s", test_name));
+    split_tests(test_name, test_names);
+    trace_on = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = mix64(64'(seed)) | 64'd1;
+    end
+    for (int p = 0; p < NUM_PRIORITIES; p++) begin
+      list_count[p] = 0;
+    end
+    for (int o = 0; o < NUM_OUTPUTS; o++) begin
+      output_copies[o] = 0;
+      for (int p = 0; p < NUM_PRIORITIES; p++) begin
+        list_copies[o][p] = 0;
+      end
+    end
+
+    watchdog_ns = 150000 * test_names.size();
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    fork
+      begin
+        #(real'(watchdog_ns));
+        fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
+        finish_bench();
+      end
+    join_none
+
+    start_run();
+    foreach (test_names[i]) begin
+      run_test(test_names[i]);
+    end
     finish_bench();
   end
 
