@@ -206,6 +206,19 @@ D12   Sign-off of run 32. The rtl check's optimizing    minor     The pointer ca
       unit for a state machine with the 64 grant bits             (``-nofsm``) and gives the same netlist byte for  run 34's placed
       as its inputs, and did not finish.                          byte. Cost: none.                                 netlist (passes, 465 s,
                                                                                                                     where it had not ended)
+D13   Fault V3. After output 0 is paused on every      serious   A grant of a half-0 cell whose half-1 cell was    ``pause_recovery``
+      priority for 20,000 cycles under full uniform               visible at the start of the read cycle steps      (``make review-runs``:
+      multicast, reader 0 stands about 500 cells                  every reader that steps past the half-1 cell      989 cells and 2,935
+      behind and steps at most one cell per request,              when none of its readers, paused or not, has its  copies per 1,000 cycles,
+      the rate of the input, so it never catches up.              bit in the half-1 bitmap, and the release check   was 915 and 2,742),
+      The bench gave 915 cells and 2,742 copies per               then releases both halves when no head stands on  every bench run, the
+      1,000 cycles after the pause.                               the half-1 cell (Moccasin-MCB Specification,      trace check, cycle
+                                                                  sections 4.3.1 and 4.5). Cost: no cycle, 76,560   model, pipeline model
+                                                                  synthesized cells against 74,540 (+2.7%), and a
+                                                                  second release per bank into the held counts.
+                                                                  Uniform multicast is unchanged (994 cells, 2,902
+                                                                  copies), because readers that merge almost
+                                                                  always include one destined for the half-1 cell.
 ====  ================================================  ========  ================================================  ========================
 
 Under uniform multicast the cost of D1 and D3 falls within the margin. Eight
@@ -253,15 +266,29 @@ V1    D3. A list retries every four cycles and the      serious   Fixed by D10. 
       outputs 0 to 3 that avoids bank 1, about 600
       resolves in the review model (3 with the
       three-cycle loop of D1).
-V2    D3. A list steps at most once in four cycles,     serious   Open. Either the sustained-rate goal is stated    ``workload_one_priority``
-      so uniform multicast on one, two or three                   for traffic spread over at least four             (fails: 250 and 499
-      priorities gives 250, 500 or 750 cells per                  priorities, which the requirements do not say,    cells per 1,000
-      1,000 cycles against the goal of 950. The                   or a list keeps more than one step in flight.     cycles on one and two
-      requirements do not fix a priority mix.                                                                       priorities)
-V3    D3 with S6 and D1. After output 0 is paused on    serious   Open. Give the reader whose head is the release   ``pause_recovery``
-      every priority for 20,000 cycles under full                 pointer of its list precedence at its bank, and   (fails: 915 cells and
-      uniform multicast, reader 0 stands about 500                let one descriptor read step both halves of a     2,742 copies per
-      cells behind, loses one bank cycle in four to               pair for a reader not destined for the second.    1,000 cycles)
+V2    D3. A list steps at most once in four cycles,     serious   Open after three modelled fixes (Moccasin-MCB     ``workload_one_priority``
+      so uniform multicast on one, two or three                   Models, section 2.5). Two or four steps in        (fails: 250 and 499
+      priorities gives 250, 500 or 750 cells per                  flight reach 987 cells on two priorities but      cells per 1,000
+      1,000 cycles against the goal of 950. The                   500 on one, precedence with pair steps at most    cycles on one and two
+      requirements do not fix a priority mix.                     313, and the pair step of D13 leaves one          priorities, after D13
+                                                                  priority at 250. By reasoning, not modelled,      as before)
+                                                                  one list reaches the goal only if a word read
+                                                                  names the pair after next, so that four reads
+                                                                  of the list can be in flight. The half-0 next field, which the read
+                                                                  side never uses, could hold it, but every list
+                                                                  would then need two reserved pairs and each
+                                                                  reader four predicted steps per list with their
+                                                                  squash logic. That changes the write side, the
+                                                                  descriptor format and the read pipeline at
+                                                                  once, and was not built.
+V3    D3 with S6 and D1. After output 0 is paused on    serious   Fixed by D13. The review proposed precedence for  ``pause_recovery``
+      every priority for 20,000 cycles under full                 the reader whose head is the release pointer,     (failed with 915 cells
+      uniform multicast, reader 0 stands about 500                and one descriptor read stepping both halves of   and 2,742 copies per
+      cells behind, loses one bank cycle in four to               a pair for a reader not destined for the second.  1,000 cycles, passes
+                                                                  The cycle model showed that the per-reader step   with 989 and 2,935
+                                                                  parts the readers of every grant (817 cells       after D13)
+                                                                  under uniform multicast), so D13 steps the whole
+                                                                  grant or none. Precedence was not needed.
       the other seven, and never catches up. The
       specification's cycle model gives 894.6 cells
       and 2,684 copies per 1,000 cycles for as long
@@ -508,3 +535,52 @@ constraints or the crossings report.
 
 The ``registers`` run now makes that read, with each read of ``OCC_45_0``
 judged against reads of ``HELD_0`` instead of at a known phase (row D11).
+
+===================
+5 Review of row D13
+===================
+
+Row D13 was worked through from the requirements and the Moccasin-MCB
+Specification alone, with the Moccasin-MCB Interface Specification for the
+ports. The RTL, the bench, the models and this review were not read. The
+review took 16 cases by hand through the five read stages: a plain pair step
+and release, two readers on the two halves of a pair granted in either
+order, a count write-back on the other half at the read edge, one half-0
+cell granted twice in consecutive cycles, merged grants with a reader left
+without a bus or paused, pause changes between request and resolve,
+descriptor-only grants, a list with one visible cell, a half-1 cell made
+visible in the read cycle, two release checks of one list in one cycle, a
+pair reused right after its release, a full store at the held limits, held
+counts and credit, the three resets, and the bound of the Interface
+Specification, section 3.1. It backed the cases with a cycle model of its
+own, outside the project, which checked reads of released or unwritten
+halves, double releases and frees, count underflow, copies per output in
+list order, and a drained store with every cell released and every pair
+returned. That model found no error in 1,000 random runs with the pair step
+and 150 without, and caught each of five broken rules (a pair release with a
+head on the half-1 cell, a mark that ignores visibility, a pair step that
+ignores the half-1 bitmap, no pair release, and a release check that ignores
+the step registers) in 47 to 60 of 60 runs.
+
+No serious fault was shown. The lesser findings and what became of them are
+listed below.
+
+====  ==============================================================  ==============================================
+ID    Finding                                                         Outcome
+====  ==============================================================  ==============================================
+L1    The protocol models of the specification, section 12, did not  The pipeline model was extended with the pair
+      cover the pair step and the pair release.                       step and the pair release (Moccasin-MCB
+                                                                      Models, section 4)
+L2    Section 10.1 still bounded one priority at 250 cells and gave  Section 10.1 restated with the figures of the
+      the figures from before the change.                            RTL of D13
+L3    "The readers of one grant never part" is false when a          Section 4.3.1 now says that every reader of
+      destined reader gets no bus or is paused.                      the grant that steps lands on the same cell
+L4    Descriptor-only grants are left out of the bus order, yet      Section 4.3.1 states that every grant is
+      they take pair steps and pass the release check.               marked, descriptor-only ones too
+L5    The second release per grant was not sized.                    Section 4.5 gives the pair flag and the second
+                                                                      class, and a held count that can fall by up to
+                                                                      eight in a cycle
+L6    Wording of the visibility edge and of the step per read.       Sections 4 and 4.3.1 reworded
+L7    The new resolve and release-check logic was not set against    Section 9 names the check registers in the
+      the budgets of section 9.                                       descriptor read budget
+====  ==============================================================  ==============================================

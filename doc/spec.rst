@@ -1315,15 +1315,17 @@ uniform over 0 to 7 and its owner over 0 to 63. Cells are offered in every
 cycle and no output is paused. Each of the figures below is printed by its
 own bench run. Single-priority traffic at full rate and the rate after a
 long pause of one output are measured figures, not targets. The design
-bounds single-priority traffic at one cell in four cycles, because a list
-is in flight for four cycles per step. The figures are given below. The
-bench figures come from the sign-off bench runs at L = 2 on the RTL with the
-five-stage read pipeline of section 4 (commit 2327daf). Those for a single
-priority and after the long pause come from the runs
-``workload_one_priority`` and ``pause_recovery`` of ``make review-runs`` on
-the frozen RTL. The cycle model figures are the lowest of three seeds from
-its default run (``make model``) on the same pipeline, which uses the
-admission rule of section 3.1.
+bounds single-priority traffic at one read of a list in four cycles, because
+a list is in flight for four cycles per read, and a read steps one cell, or
+two with a pair step. The figures are given below. The bench figures come
+from the sign-off bench runs at L = 2 on the RTL with the five-stage read
+pipeline of section 4 (commit 2327daf), which the pair step of section
+4.3.1 (commit eee3474) left unchanged. Those for a single priority and after
+the long pause come from the runs ``workload_one_priority`` and
+``pause_recovery`` of ``make review-runs`` at commit eee3474. The cycle
+model figures are the lowest of three seeds from its default run (``make
+model``) on the same pipeline, which uses the admission rule of section 3.1
+and the pair step.
 
 ==================================  ==========  ==============  =================  ==========
 Figure                              Limit       Design value    Cycle model        Bench
@@ -1332,8 +1334,8 @@ Cells per 1,000 cycles              >= 950      1,000 offered   993.3           
 Copies per 1,000 cycles             >= 2,850    3,000 offered   2,898.0            2,902
 First-copy latency (cycles)         <= 11       9               9                  9
 Pause stop (cycles)                 <= 6        6 at most       not modeled        5
-Single priority, cells per 1,000    none        250 at most     250.0              250
-Cells and copies per 1,000 after a  none                        894.6 / 2,684.0    915 / 2,742
+Single priority, cells per 1,000    none        250 to 500      250.0              250
+Cells and copies per 1,000 after a  none                        983.9 / 2,923.9    989 / 2,935
 pause of 20,000 cycles, full load
 Same, then at 80% load              none        800 offered     802.4 / 2,436.9    not run
 ==================================  ==========  ==============  =================  ==========
@@ -1350,11 +1352,13 @@ requirements allow for bank conflicts.
 After output 0 has been paused on every priority for 20,000 cycles, with
 the ingress obeying the pause requests, the store is full. Reader 0 then
 stands behind about 500 held cells of each class and its requests no longer
-merge with those of the other readers, so the block runs at about 895 cells
-per 1,000 cycles for as long as the input stays at full rate. When the
-offered load falls to 80%, reader 0 catches up and the full rate returns
-(989.2 cells and 2,911.1 copies per 1,000 cycles in the next window at full
-load). The cycle model and its results are described in Moccasin-MCB
+merge with those of the other readers. Alone in its grants, it takes a pair
+step whenever it is not destined for the half-1 cell, five times in eight,
+so it steps faster than the input and catches up while the input stays at
+full rate. Without the pair step the block ran at about 895 cells per 1,000
+cycles for as long as full load lasted (915 cells and 2,742 copies on the
+bench), and caught up only once the offered load fell (Moccasin-MCB Design
+Review, row V3). The cycle model and its results are described in Moccasin-MCB
 Models, section Cycle Model.
 
 10.2 Measurement rules
