@@ -13,8 +13,8 @@ Moccasin-MCB Models
 The write and read scheduling of the buffer, its behaviour at the ports, and
 the list, copy-count and release protocol between the cell writer and the
 readers are each modeled before the RTL. The models and their files are
-listed below. All of them run with ``make model`` outside CI, in about ten
-minutes.
+listed below. All of them run with ``make model`` outside CI, in about
+fifteen minutes.
 
 ==========================  ==================================  ===============================
 Model                       File                                Purpose
@@ -42,8 +42,9 @@ write-back, the visibility FIFO with its pop in the cycle of the
 descriptor-done tag, the eight readers with their registered requests and
 their in-flight and blocked flags, the bank arbiter with merge, round-robin
 and a registered grant, the cell-store read at the resolve edge, bus
-allocation in rotating bank order, the steps, the count write-back and the
-in-order release. Priority 7 is served first. A copy reaches its read bus
+allocation in rotating bank order, the steps with the pair step of a grant,
+the count write-back and the in-order release with the pair release.
+Priority 7 is served first. A copy reaches its read bus
 register one cycle after the resolve. A charge reaches the counters one
 cycle after admission and a credit three cycles after the resolve, and
 the limit flag of a charged counter counts that charge from the edge that
@@ -51,13 +52,18 @@ takes the cell. The limit flag sees a credit one cycle after its counter
 does. A release reaches the held count and the free-pair map two cycles
 after the resolve. The figures in this section come from the five-stage
 read pipeline of the Moccasin-MCB Specification, section 4 (commit
-2327daf).
+2327daf), with the pair step of section 4.3.1 and the pair release of
+section 4.5, which the model runs by default. ``--pair-step none`` gives
+the read side before the pair step.
 
 The workload is the uniform multicast of section 10 of the specification.
 Each cell goes to three of the eight outputs, drawn from the 56 sets, with
 its priority and owner uniform. A cell is offered in every cycle and no
 output is paused. Each figure is the lowest of three seeds, measured over
-10,000 cycles after 2,000 cycles of warm-up.
+10,000 cycles after 2,000 cycles of warm-up. The figures of sections 2.1 to
+2.3 come from ``python3 model/cycle_model.py --sweep --pause-seeds 3``, and
+those of the other room checks from ``--admission literal`` and
+``--admission leaving``.
 
 2.1 Sustained rate
 ==================
@@ -77,6 +83,11 @@ First copy, cycles after acceptance   <= 11      9         9         9
 
 The first copy is loaded into the ``rdN_`` register at the ninth edge after
 the acceptance edge, which is the figure that the bench prints.
+
+The pair step does not change these figures, which are those of the read
+side before it. In a count on seed 1 over 12,000 cycles no grant took a pair
+step, because the readers of uniform multicast stay together and every cell
+is destined for three of them.
 
 Copies stay about 3% below three times the cells, because the readers stall
 for lack of a list that is both non-empty and not in flight. A list is in
@@ -123,33 +134,45 @@ Two entries are enough with the staging rule, which gains 20 cells per
 now falls just short of the copy limit. A third entry also meets the limits
 with the literal rule, at about 1,100 more flip-flops. The fill column is
 that of the staging rule. The bench measured 994 cells and 2,902 copies per
-1,000 cycles on the RTL, against 993.3 and 2,898.0 in the model.
+1,000 cycles on the RTL before the pair step, against 993.3 and 2,898.0 in
+the model.
 
 2.3 Long pause of one output
 ============================
 
 Output 0 is paused on all eight priorities for 20,000 cycles while the
-ingress obeys the pause request beats. The table below gives the rate in the
-windows that follow, with the staging rule.
+ingress obeys the pause request beats. The table below gives the windows
+that follow, with the staging rule, as the lowest cells and copies per 1,000
+cycles of three seeds and the highest held count at the end of the window.
+The RTL column has the pair step, and the last column is the read side
+before it.
 
-=====================================  =====  =======  ==========
-Window                                 Cells  Copies   Held cells
-=====================================  =====  =======  ==========
-Paused, cycles 2,000 to 22,000         47.0   131.5    996
-Full load, cycles 22,000 to 42,000     894.6  2,684.0  989
-80% load, cycles 42,000 to 52,000      802.4  2,436.9  188
-Full load, cycles 52,000 to 62,000     989.2  2,911.1  529
-=====================================  =====  =======  ==========
+==================================  ================  =====  ================  =====
+Window                              RTL               Held   Before            Held
+==================================  ================  =====  ================  =====
+Paused, cycles 2,000 to 22,000      47.0 / 131.5      1,002  47.0 / 131.5      1,002
+Full load, cycles 22,000 to 42,000  983.9 / 2,923.9   623    894.6 / 2,684.0   989
+80% load, cycles 42,000 to 52,000   792.5 / 2,468.7   11     791.1 / 2,407.7   221
+Full load, cycles 52,000 to 62,000  992.8 / 2,895.3   298    989.2 / 2,893.8   573
+==================================  ================  =====  ================  =====
 
 While the output is paused, both classes reach their held limit of 496 and
 the ingress stops. When the pause is lifted, reader 0 stands behind every
-held cell, about 500 in each class. It can step at most one cell per cycle,
-the same as the input, and it loses cycles to bank conflicts with the other
-seven readers, whose requests no longer merge with its own. The block then
-runs at about 895 cells per 1,000 cycles with the store full, for as long
-as the input stays at full rate. Once the offered load falls below that
-rate, reader 0 catches up, the readers merge again, and the full rate
-returns. With the literal rule the last window stays at 908 cells.
+held cell, about 500 in each class. On those lists it is alone in its
+grants, and it steps two cells for one read whenever it is not destined for
+the half-1 cell, five times in eight. The cells that it passes leave the
+store by the pair release, 1,557 times up to cycle 42,000 on seed 1. The
+block then writes about 984 cells and sends 2,924 copies per 1,000 cycles
+with the input at full rate, and the held count is at most 623 cells at
+cycle 42,000.
+
+Before the pair step, reader 0 could step at most one cell per cycle, the
+same as the input, and it lost cycles to bank conflicts with the other seven
+readers, whose requests no longer merged with its own. The block ran at
+about 895 cells per 1,000 cycles with the store full for as long as the
+input stayed at full rate, and reader 0 caught up only once the offered load
+fell below that rate. With the literal rule and the pair step, the last
+window reaches 910.9 cells on seed 1.
 
 2.4 Limits of the cycle model
 =============================
@@ -157,20 +180,22 @@ returns. With the literal rule the last window stays at 908 cells.
 The cycle model carries no register port, treats the pause levels as
 already synchronized, and takes the ingress as reacting to a beat in the
 cycle that it is sent. The XOFF state follows the counters without its
-register stage. The release is decided in the resolve cycle from the
-stepped heads and applied two cycles later, while the RTL decides it one
-cycle after the resolve from the same heads. The pair allocator does not
-skip for a cycle the bank that gave the last pair, as the RTL does. Resets
-are not modeled.
+register stage. The release, with the pair release, is decided in the
+resolve cycle from the stepped heads and applied two cycles later, while
+the RTL decides it one cycle after the resolve from the same heads. The
+pair allocator does not skip for a cycle the bank that gave the last pair,
+as the RTL does. Resets are not modeled.
 
 2.5 Fixes for faults V2 and V3
 ==============================
 
 Faults V2 and V3 of the Moccasin-MCB Design Review, section 2, were modeled
-with options of the cycle model before any RTL work. The RTL is unchanged,
-and none of these fixes has been built or run on the bench. Every option is
-off by default, and the default output and the trace of section 3.4 are
-then exactly as they were before the options were added.
+with options of the cycle model before any RTL work. The pair step per
+grant, the fix for V3, is now part of the Moccasin-MCB Specification,
+sections 4.3.1 and 4.5, and of the RTL, and it is the model's default
+(``--pair-step grant``). ``--pair-step none`` gives the read side before it.
+The fixes for V2, steps in flight and release-pointer precedence, are
+options that are off by default, and neither has been built.
 
 With ``--in-flight N`` a reader may have up to N steps of one list in flight.
 The request for the next cell issues once its index is known. For a half-0
@@ -184,7 +209,7 @@ register in the copy cycle, as a step does today. The next pair is
 therefore requested at edge Q+4, so one list moves at most one pair in four
 cycles whatever N is. A later step is a prediction. When a step does not
 land as predicted (its request is not granted, its reader misses a bus or
-is paused, or it takes a double step), the reader's later steps of that
+is paused, or it takes a pair step), the reader's later steps of that
 list are squashed. A squashed step keeps its grant and its bank read, but
 its reader takes no copy and no step from it and asks again from its head.
 A reader still resolves at most one grant per cycle, because every request
@@ -195,38 +220,43 @@ the release pointer of its list in the request cycle. The bank arbiter
 chooses among marked requests first, in its round-robin order, and among
 the others only when none is marked.
 
-With ``--pair-step`` one descriptor read steps both halves of a pair. It
+The pair step lets one descriptor read step both halves of a pair. It
 applies when the half-1 cell was visible at the start of the read cycle of
 its half-0 cell, so that the word read returns its bitmap and next field.
 A reader that steps past the half-0 cell then steps on to the next cell of
-the half-1 cell. Under the rule ``reader``, as the fault's fix proposes, it
-does so when it is not destined for the half-1 cell. Under the rule
-``grant`` it does so only when no reader of the grant is destined for it,
-so that the readers of one grant stay together. A release of a half-0 cell
-also releases its half-1 cell when no head stands on that cell.
+the half-1 cell. Under the rule ``grant`` of the RTL it does so only when no
+reader of the grant is destined for the half-1 cell, so that the readers of
+one grant stay together. Under the rule ``reader``, as the fault's fix first
+proposed, each reader does so when it is not destined for it. When the
+release check releases the half-0 cell of a grant that took a pair step, it
+releases the half-1 cell too, unless a head stands on it.
 
 ``--two-priorities`` adds uniform multicast on priorities 0 and 1, and
-``--pause-seeds 3`` runs the long pause of section 2.3 with three seeds. With
-every option, the cycle-model trace of section 3.4 passes the trace checker,
-so copies stay complete, once per output and in list order.
+``--pause-seeds 3`` runs the long pause of section 2.3 with three seeds. The
+figures below come from ``python3 model/cycle_model.py --two-priorities
+--pause-seeds 3`` with the options of each row. With every option, the
+cycle-model trace of section 3.4 (``--trace FILE --cycles 6000``) passes the
+trace checker, so copies stay complete, once per output and in list order.
 
 The table below gives the rates as cells and copies per 1,000 cycles, the
 lowest of three seeds. The first copy takes 9 cycles in every run.
 
-===============================  ===============  =================  =================
-Read side                        One priority     Two priorities     Uniform multicast
-===============================  ===============  =================  =================
-RTL                              250.0 / 750.0    500.0 / 1,500.0    993.3 / 2,898.0
-2 in flight                      500.0 / 1,500.0  987.3 / 2,953.5    987.6 / 2,957.4
-4 in flight                      500.0 / 1,500.0  984.9 / 2,946.0    986.9 / 2,961.6
-Precedence                       250.0 / 750.0    500.0 / 1,500.0    993.3 / 2,898.0
-Pair step, reader                286.8 / 871.1    527.4 / 1,580.6    816.9 / 2,451.8
-Pair step, grant                 250.0 / 750.0    500.0 / 1,500.0    993.3 / 2,898.0
-Precedence, pair step, reader    312.7 / 938.0    572.5 / 1,727.6    842.4 / 2,527.3
-Precedence, pair step, grant     250.0 / 750.0    500.0 / 1,500.0    993.3 / 2,898.0
-2 in flight, precedence, reader  500.0 / 1,500.0  981.8 / 2,922.9    923.7 / 2,712.1
-2 in flight, precedence, grant   500.0 / 1,500.0  987.3 / 2,953.5    987.6 / 2,957.4
-===============================  ===============  =================  =================
+================================  ===============  =================  =================
+Read side                         One priority     Two priorities     Uniform multicast
+================================  ===============  =================  =================
+RTL, pair step per grant          250.0 / 750.0    500.0 / 1,500.0    993.3 / 2,898.0
+Before the pair step              250.0 / 750.0    500.0 / 1,500.0    993.3 / 2,898.0
+Pair step per reader              286.8 / 871.1    527.4 / 1,580.6    816.9 / 2,451.8
+2 in flight                       500.0 / 1,500.0  987.3 / 2,953.5    987.6 / 2,957.4
+4 in flight                       500.0 / 1,500.0  984.9 / 2,946.0    986.9 / 2,961.6
+2 in flight, no pair step         500.0 / 1,500.0  987.3 / 2,953.5    987.6 / 2,957.4
+4 in flight, no pair step         500.0 / 1,500.0  984.9 / 2,946.0    986.9 / 2,961.6
+Precedence                        250.0 / 750.0    500.0 / 1,500.0    993.3 / 2,898.0
+Precedence, no pair step          250.0 / 750.0    500.0 / 1,500.0    993.3 / 2,898.0
+Precedence, per reader            312.7 / 938.0    572.5 / 1,727.6    842.4 / 2,527.3
+2 in flight, precedence           500.0 / 1,500.0  987.3 / 2,953.5    987.6 / 2,957.4
+2 in flight, precedence, reader   500.0 / 1,500.0  981.8 / 2,922.9    923.7 / 2,712.1
+================================  ===============  =================  =================
 
 No option reaches 950 cells on one priority, because the next pair is known
 only from a descriptor read. Two steps in flight reach the limits on two
@@ -238,56 +268,58 @@ the rule ``reader`` splits the readers of every grant into those destined
 for the half-1 cell and the others. In a count on seed 1, grants then carry
 three readers on average in place of eight and the banks are read 1.87
 times per cycle in place of 0.97, and the writes that these reads block
-hold the input to 817 cells.
-Under the rule ``grant`` the readers of uniform multicast never double-step,
-and their rates do not change.
+hold the input to 817 cells. Under the rule ``grant`` the readers of
+uniform multicast never take a pair step, and their rates do not change.
 
 The next table gives the long pause of section 2.3 for the same read sides,
 as the lowest cells and copies per 1,000 cycles of three seeds in each
 window, and the highest held count at cycle 42,000.
 
-===============================  ============  ===============  ===============  ===============  ====
-Read side                        Paused        Full load        80% load         Full load        Held
-===============================  ============  ===============  ===============  ===============  ====
-RTL                              47.0 / 131.5  894.6 / 2,684.0  791.1 / 2,407.7  989.2 / 2,893.8  989
-2 in flight                      49.5 / 132.4  905.0 / 2,715.2  792.9 / 2,414.7  987.5 / 2,954.1  990
-4 in flight                      49.6 / 132.3  910.7 / 2,729.7  791.4 / 2,413.4  987.7 / 2,959.5  988
-Precedence                       47.0 / 131.5  977.0 / 2,815.3  792.7 / 2,645.4  991.8 / 2,896.2  931
-Pair step, reader                49.0 / 130.7  809.0 / 2,443.3  774.1 / 2,328.0  813.4 / 2,440.0  132
-Pair step, grant                 47.0 / 131.5  983.9 / 2,923.9  792.5 / 2,468.7  992.8 / 2,895.3  623
-Precedence, pair step, reader    49.2 / 131.6  834.2 / 2,519.6  781.6 / 2,348.0  847.2 / 2,536.7  26
-Precedence, pair step, grant     47.0 / 131.5  988.1 / 2,897.0  792.7 / 2,551.2  993.8 / 2,895.0  586
-2 in flight, precedence, reader  46.2 / 132.6  873.0 / 2,584.6  776.1 / 2,476.4  929.6 / 2,719.5  530
-2 in flight, precedence, grant   49.5 / 132.4  971.6 / 2,875.2  791.5 / 2,501.1  988.9 / 2,955.6  433
-===============================  ============  ===============  ===============  ===============  ====
+================================  ============  ===============  ===============  ===============  ====
+Read side                         Paused        Full load        80% load         Full load        Held
+================================  ============  ===============  ===============  ===============  ====
+RTL, pair step per grant          47.0 / 131.5  983.9 / 2,923.9  792.5 / 2,468.7  992.8 / 2,895.3  623
+Before the pair step              47.0 / 131.5  894.6 / 2,684.0  791.1 / 2,407.7  989.2 / 2,893.8  989
+Pair step per reader              49.0 / 130.7  809.0 / 2,443.3  774.1 / 2,328.0  813.4 / 2,440.0  132
+2 in flight                       49.5 / 132.4  950.2 / 2,848.2  789.0 / 2,410.0  987.3 / 2,957.7  973
+4 in flight                       49.6 / 132.3  938.7 / 2,816.7  791.1 / 2,411.3  986.7 / 2,958.9  975
+2 in flight, no pair step         49.5 / 132.4  905.0 / 2,715.2  792.9 / 2,414.7  987.5 / 2,954.1  990
+4 in flight, no pair step         49.6 / 132.3  910.7 / 2,729.7  791.4 / 2,413.4  987.7 / 2,959.5  988
+Precedence                        47.0 / 131.5  988.1 / 2,897.0  792.7 / 2,551.2  993.8 / 2,895.0  586
+Precedence, no pair step          47.0 / 131.5  977.0 / 2,815.3  792.7 / 2,645.4  991.8 / 2,896.2  931
+Precedence, per reader            49.2 / 131.6  834.2 / 2,519.6  781.6 / 2,348.0  847.2 / 2,536.7  26
+2 in flight, precedence           49.5 / 132.4  971.6 / 2,875.2  791.5 / 2,501.1  988.9 / 2,955.6  433
+2 in flight, precedence, reader   46.2 / 132.6  873.0 / 2,584.6  776.1 / 2,476.4  929.6 / 2,719.5  530
+================================  ============  ===============  ===============  ===============  ====
 
-Precedence alone lets reader 0 win its bank in 0.99 of all cycles in place
-of 0.90 (seed 1), so the block writes 977 cells, but the other readers then lose the
-bank to it and the copies stay 35 below the limit. The pair step under the
-rule ``grant`` reaches the limits in every window with or without
-precedence. On the lists where reader 0 is behind it is alone in its
-grants, and it steps two cells for one read whenever it is not destined for
-the second, five times in eight. Under the rule ``reader`` the pause run
-fails as under uniform multicast. Steps in flight barely help here, because
-reader 0 already requests in nearly every cycle and is held back by the
-grants that it loses.
+The ten read sides that this section gave before the pair step became the
+default give the same figures as then, so the pair release as section 4.5
+states it changes none of them. The rows with steps in flight on top of the
+pair step are new.
 
-The model leaves out the timing and the hardware of these fixes. Steps in
-flight need, per reader and list, a step count, the predicted cell and the
-next field taken from a half-0 read, about 1,500 flip-flops at N = 2. A
-squashed reader must be taken out of the destined mask at the start of the
-resolve cycle, which puts a compare of the granted cell with the step
-register ahead of the bus allocation, the path that row D3 of the
+Precedence without the pair step lets reader 0 win its bank in 0.99 of all
+cycles in place of 0.90 (seed 1), so the block writes 977 cells, but the
+other readers then lose the bank to it and the copies stay 35 below the
+limit. The pair step per grant reaches the limits in every window with or
+without precedence. A pair step squashes the later steps of its reader, and
+steps in flight on top of the pair step do worse after the pause than the
+pair step alone. Two steps fall 1.8 copies short of the limit in the first
+full-load window. Under the rule ``reader`` the pause run fails as under
+uniform multicast.
+
+The model leaves out the timing and the hardware of the fixes for V2.
+Steps in flight need, per reader and list, a step count, the predicted cell
+and the next field taken from a half-0 read, about 1,500 flip-flops at
+N = 2. A squashed reader must be taken out of the destined mask at the
+start of the resolve cycle, which puts a compare of the granted cell with
+the step register ahead of the bus allocation, the path that row D3 of the
 Moccasin-MCB Design Review had to register. Precedence needs one more
 request bit per reader, set by a 10-bit compare of the chosen head with the
 release pointer of its list, and a precedence stage ahead of the
-round-robin choice of each bank arbiter. The pair step needs the visibility
-of the half-1 cell registered in the read cycle, the second bitmap in the
-resolve, the half-1 next field as a third input to every step multiplexer,
-and a release of two cells of one list in one cycle, with the held count
-falling by two. Steps in flight and the pair step change which cells are
-read and released, so the pipeline model of section 4 must be extended with
-them and run again before such RTL is written.
+round-robin choice of each bank arbiter. The pipeline model of section 4
+carries the pair step and the pair release. Steps in flight change which
+cells are read and released, so that model must be extended with them and
+run again before such RTL is written.
 
 =====================================
 3 Reference Model and Trace Checker
@@ -406,8 +438,20 @@ the resolve and the release as agents that exchange messages through queues.
 A message that a state does not expect is an error. The pipeline model runs
 one rule per core cycle through the write port, staging register, bank write
 registers, descriptor write register, visibility FIFO, readers, grant and
-resolve registers, count write-back with its bypass, and release. It has
-only the stalls and bypasses of sections 3 and 4 of the specification.
+resolve registers, count write-back with its bypass, the pair step, and
+release with the pair release. It has only the stalls and bypasses of
+sections 3 and 4 of the specification.
+
+The pair step is modeled as section 4.3.1 of the specification states it.
+In the read cycle a grant of a half-0 cell is marked when ``visible_tail``
+of its list differs from the half-1 cell, and the mark moves with the grant
+into the resolve register. In the resolve cycle a marked grant takes the
+pair step when no reader in its mask, paused or not, is destined for the
+half-1 cell, and every reader of the grant that steps takes the next field
+of the half-1 cell. The release of section 4.5 then releases the half-1
+cell with the half-0 cell when the grant took the pair step and no head
+stands on the half-1 cell, and moves the release pointer to that next
+field.
 
 4.1 Checks
 ==========
@@ -421,12 +465,18 @@ Ownership    a cell is admitted only into a pair of its own list; a pair is free
              only when no cell of it is in use and no head, release pointer,
              visible tail or tail points into it
 Data         a read returns the descriptor last written, and the count of the
-             last write-back, through the bypass in the pipeline model; a count
-             never falls below zero and an owner is credited once per cell
+             last write-back, through the bypass in the pipeline model; a
+             marked read finds the half-1 descriptor written; a count never
+             falls below zero and an owner is credited once per cell
 Order        cells become visible in arrival order and only after both writes;
-             every next pointer leads to the next cell admitted to its list
-Release      a cell is released only with all its copies sent
-Deadlock     once input stops and pauses lift, the buffer drains
+             every next pointer, and the next field that a pair step takes,
+             leads to the next cell admitted to its list
+Release      a cell, and a half-1 cell released with its pair, is released
+             only with all its copies sent
+Deadlock     once input stops and pauses lift, the buffer drains; the pipeline
+             model then requires that only the open and reserved pairs of the
+             lists are taken and that every head and release pointer stands on
+             the tail slot of its list
 ===========  ====================================================================
 
 Free descriptors and empty queue slots are left undefined, so that a read of
@@ -436,6 +486,12 @@ requires some progress (an admission, write, pop or step) in every eight
 cycles. In the message model a state with nothing left to fire is reported
 as a deadlock.
 
+The pipeline model also has four covers, which fail a run in which they are
+never reached: a pair step, a pair release, a pair step after which a head
+on the half-1 cell leaves the half-0 cell to be released alone, and a pair
+step of a descriptor-only grant. The first three are required in every run
+of two cells or more, and the last in such runs with a pause.
+
 4.2 Runs
 ========
 
@@ -443,38 +499,59 @@ Each run is compiled with ``-O2 -mcx16`` and fails when it passes five
 minutes. ``make model`` uses three threads by default (``THREADS``). The
 sizes of the runs are given below.
 
-========================  =====  ==========================  ==================
-Run                       Cells  Pause                       Deadlock check
-========================  =====  ==========================  ==================
-``messages``              2      reader 1, list 0            yes
-``pipeline_order``        3      none                        no
-``pipeline_pause``        2      reader 1, list 0            no
-``pipeline_drain``        2      none                        yes
-``pipeline_pause_drain``  1      reader 1, both lists        yes
-========================  =====  ==========================  ==================
+========================  =====  ==========  ====================  ==============
+Run                       Cells  Per list    Pause                 Deadlock check
+========================  =====  ==========  ====================  ==============
+``messages``              2      any         reader 1, list 0      yes
+``pipeline_order``        3      2, 1 both   none                  no
+``pipeline_pause``        2      2, 2 both   reader 1, list 0      no
+``pipeline_drain``        2      2, 2        none                  yes
+``pipeline_pause_drain``  1      1, 1 both   reader 1, both lists  yes
+``pipeline_list``         4      4, 0        reader 1, list 0      yes
+========================  =====  ==========  ====================  ==============
 
 The cells column counts the cells admitted and not yet released, with the
-cell waiting in the write port. The results below are Rumur's own summary
-lines on the development machine, which other jobs shared, with three
-threads. The pipeline runs are those of the five-stage read pipeline, with
-the cell-store read at the resolve edge and a new descriptor half held back
-by a count write-back. The message model did not change with it.
+cell waiting in the write port. The per-list column gives the most cells
+that list 0 and list 1 may hold, and "both" marks a list 1 that takes only
+cells for both readers. ``pipeline_list`` gives every cell to list 0, which
+can then fill both of its pairs.
 
-========================  ===========  ============  ==============  ===========
-Run                       States       Rules fired   Result          Time (s),
-                                                                     3 threads
-========================  ===========  ============  ==============  ===========
-``messages``              15,157,356   70,892,924    No error found  234
-``pipeline_order``        4,665,286    26,721,223    No error found  245
-``pipeline_pause``        2,918,048    20,910,528    No error found  167
-``pipeline_drain``        982,084      3,947,418     No error found  29
-``pipeline_pause_drain``  36,167       221,421       No error found  2
-========================  ===========  ============  ==============  ===========
+The results below are Rumur's own summary lines from ``make -C model
+murphi`` with three threads, on the development machine while other jobs
+shared it (load average 2 to 18 on 15 cores). The last column gives the
+same runs before the pair step, at the earlier sizes and a lighter load.
 
-``messages`` and ``pipeline_order`` come within 66 s and 55 s of the time
-limit with three threads, and took 288 s and 295 s with two threads before
-the pipeline change, so a slower or busier machine must use three threads or
-cut these runs down. The two-thread times were not measured again.
+========================  ===========  ============  ==============  ====  ====================
+Run                       States       Rules fired   Result          Time  Before the pair step
+                                                                     (s)   (states, s)
+========================  ===========  ============  ==============  ====  ====================
+``messages``              15,157,356   70,892,924    No error found  152   15,157,356 in 120
+``pipeline_order``        4,559,230    22,073,373    No error found  172   4,665,286 in 136
+``pipeline_pause``        4,114,192    29,048,624    No error found  198   2,918,048 in 97
+``pipeline_drain``        5,538,407    21,693,035    No error found  161   982,084 in 19
+``pipeline_pause_drain``  36,167       221,421       No error found  1     36,167 in 1
+``pipeline_list``         186,972      1,700,772     No error found  10    none
+========================  ===========  ============  ==============  ====  ====================
+
+The message model has no pair step and did not change. ``pipeline_pause_drain``
+holds one cell, so it has no pair step either and keeps its state count. The
+covers were reached as counted below, as transitions of each run.
+
+========================  =========  ============  ================  ===============
+Run                       Pair step  Pair release  Head on half 1    Descriptor-only
+========================  =========  ============  ================  ===============
+``pipeline_order``        51,904     20,808        28,712            not required
+``pipeline_pause``        10,496     5,248         5,248             20,992
+``pipeline_drain``        32,288     9,536         22,752            not required
+``pipeline_list``         10,176     5,840         4,336             14,256
+========================  =========  ============  ================  ===============
+
+With the pair step the earlier ``pipeline_order``, three cells on two lists
+with every bitmap, grew from 4,665,286 to 25,248,746 states and took 830 s.
+It found no error, but it is cut down to the sizes above. With list 1 held
+to one cell for both readers and list 0 free, it still had 7,073,913 states
+and took 261 s. ``pipeline_pause`` is now the slowest run, 102 s inside the
+limit.
 
 4.3 Decisions
 =============
@@ -497,16 +574,25 @@ The models rest on the decisions below.
 * Pair reservation takes any free pair, and bus allocation starts from
   either bank, which covers the rotations of the design. The message model
   lets any reader win a contested bank and any destined reader miss a bus.
+* The pipeline model releases in the resolve cycle, from the heads after
+  that cycle's steps, and the pair release with it. The RTL checks one cycle
+  later on the same heads, taken from the step registers. A list never needs
+  releases for two grants in one cycle, because the readers of a grant whose
+  cell is released land on the new release pointer, so a head stands on it.
 
 4.4 Counterexamples
 ===================
 
-No counterexample was found in the rules of sections 3 and 4 as fixed above.
+No counterexample was found in the rules of sections 3 and 4 as fixed above,
+with the pair step of section 4.3.1 and the pair release of section 4.5.
 The first version of the message model stopped on the write-back to a
 released cell of section 4.3, which is the first bench test below. Each check
 was shown to fail on a model with one rule broken, as given in the table
 below. The descriptor-done row was run on the five-stage read pipeline, at
-three cells, and the other rows on the pipeline before it.
+three cells, and the pair rows with the pair step at the size of
+``pipeline_drain`` by ``make -C model murphi-faults``, which fails unless
+each of them stops with the error given. The other rows were run on the
+pipeline before it.
 
 ===========================================  ===========================================  =====
 Broken rule                                  Error reported                               Steps
@@ -519,7 +605,22 @@ Later cell made visible first (messages)     cell made visible out of arrival or
 Release ignores the views (messages)         cell released with copies left               10
 Bank read before the count write-back        deadlock, with the bank queue full of reads  14
 (messages)
+Pair step taken while a granted reader is    cell released with copies left               9
+destined for the half-1 cell (pair)
+No pair release (pair)                       no progress while draining: deadlock or      37
+                                             livelock
+Pair release while a head stands on the      cell released with copies left               12
+half-1 cell (pair)
 ===========================================  ===========================================  =====
+
+In the first pair case both readers are granted a half-0 cell for reader 0,
+and the pair step passes the half-1 cell that reader 0 still needs. In the
+second, both readers pass a half-1 cell by pair steps, and the cell is never
+granted again, so the buffer cannot drain. In the third, the half-0 cell is
+for both readers and the half-1 cell for reader 0. Reader 0 takes its copy
+of the half-0 cell first and stands on the half-1 cell, reader 1 then takes
+its copy and the pair step, and the release frees the cell that reader 0
+still needs.
 
 The bench tests that follow from these cases are these:
 
@@ -542,6 +643,14 @@ The bench tests that follow from these cases are these:
   that bank to a pair in another. The cell that waits in its write register
   must still be copied before its successor, which the order check of the
   trace checker covers.
+* Pair step past a waiting head. Pause outputs 0 and 1 on one priority and
+  send a cell for both in half 0 of a pair, then a cell for output 0 alone
+  in half 1. Lift the pause of output 0 until it has its copy of the half-0
+  cell, and pause it again, so that it stands on the half-1 cell. Then lift
+  the pause of output 1, which takes its copy and a pair step. Only the
+  half-0 cell may be released. Output 0 must get its copy of the half-1 cell
+  once its pause is lifted, and the pair must return to the free count of
+  ``STATUS`` only after that.
 
 4.5 What the models leave out
 =============================
@@ -555,6 +664,17 @@ order of writes on two banks. The pause runs allow an offered cell or a
 pause change in one cycle but not both, and give list 1 only cells for both
 readers. The ``pipeline_order`` and ``pipeline_pause`` runs check no
 deadlock, which the drain runs check at fewer cells.
+
+``pipeline_order`` holds list 0 to two cells and gives list 1 one cell at a
+time, for both readers, so pair steps there happen only on list 0, and no
+run has three cells on one list beside traffic on the other.
+``pipeline_list`` checks three and four cells of one list, with a pause and
+the drain, but without the other list. A descriptor-only pair step in which
+the paused reader passes both cells needs that reader behind the other on
+three cells of one list, and the third pair that this takes is freed only
+by traffic on the other list, so no run reaches it. The descriptor-only
+grants that take a pair step in the pause runs leave their paused reader,
+destined for the half-0 cell, on that cell.
 
 The pipeline model makes a cell visible one cycle after its descriptor
 write, where the RTL pops the visibility FIFO at the edge of that write. It
@@ -583,4 +703,11 @@ when ``rumur`` or the C compiler is missing. Its logs are kept in
 default and passes. ``CYCLE_FLAGS=--admission=literal`` runs the rule as the
 plan first wrote it, which fails on the rate limits, and
 ``CYCLE_FLAGS=--admission=leaving`` the intermediate rule.
-``CYCLE_FLAGS=--sweep`` adds the depth table of section 2.2.
+``CYCLE_FLAGS=--sweep`` adds the depth table of section 2.2. The cycle model
+runs the pair step per grant of the RTL by default, and
+``CYCLE_FLAGS=--pair-step=none`` runs the read side before it.
+
+``make -C model murphi-faults`` is not part of ``make model``. It builds the
+pipeline model three times with one pair rule broken (section 4.4), runs
+each with one thread, and fails unless each run stops with its error. It
+takes under a minute.

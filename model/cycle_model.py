@@ -36,8 +36,9 @@ RELEASE_DELAY = 2
 PAIR_RETURN_DELAY = 3
 
 PAIR_STEP_RULES = {
-    "reader": "a reader not destined for the second half",
-    "grant": "a grant with no reader destined for the second half",
+    "grant": "per grant, when no reader of the grant is destined for the second half",
+    "reader": "per reader, when it is not destined for the second half",
+    "none": "none, one cell per read as before the pair step",
 }
 
 ADMISSION_RULES = {
@@ -81,7 +82,7 @@ class Config:
     priority_count: int = 0
     in_flight: int = 1
     release_precedence: bool = False
-    pair_step: str = ""
+    pair_step: str = "grant"
     trace: object = None
 
     def __post_init__(self):
@@ -376,6 +377,7 @@ class CycleModel:
 
         # resolve, buses in rotating bank order over the banks that read a cell
         sent_total = 0
+        paired = [False] * NUM_BANKS
         candidates_through = 0
         first = True
         fits = True
@@ -409,7 +411,7 @@ class CycleModel:
             nxt = cell + 1 if not (cell & 1) else self.next[cell]
             pair = self.resolve_pair[b]
             skip = 0
-            if cfg.pair_step and pair:
+            if cfg.pair_step != "none" and pair:
                 skip = ~self.bitmap[cell + 1]
                 if cfg.pair_step == "grant" and mask & self.bitmap[cell + 1]:
                     skip = 0
@@ -421,6 +423,7 @@ class CycleModel:
                     if (skip >> r) & 1:
                         self.head[r][lst] = self.next[cell + 1]
                         self.squash(r, lst)
+                        paired[b] = True
                     else:
                         self.head[r][lst] = nxt
                 else:
@@ -458,10 +461,9 @@ class CycleModel:
                 if cell & 1:
                     self.late_events.append((self.cycle + PAIR_RETURN_DELAY, self.return_pair, (cell,)))
 
-                # a double step can leave the second half with no reader on it
+                # pair release, unless a head still stands on the half-1 cell
                 second = cell + 1
-                if (cfg.pair_step and not cell & 1 and self.release[lst] == second
-                        and all(self.head[r][lst] != second for r in range(NUM_READERS))):
+                if paired[b] and all(self.head[r][lst] != second for r in range(NUM_READERS)):
                     if self.count[second] != 0:
                         raise AssertionError(f"cycle {self.cycle}: cell {second} released with copies left")
                     self.release[lst] = self.next[second]
@@ -739,8 +741,9 @@ def main():
                         help="steps of one list that a reader may have in flight")
     parser.add_argument("--release-precedence", action="store_true",
                         help="a request for the release pointer of its list wins its bank")
-    parser.add_argument("--pair-step", choices=sorted(PAIR_STEP_RULES), default="",
-                        help="one descriptor read steps both halves of a pair")
+    parser.add_argument("--pair-step", choices=sorted(PAIR_STEP_RULES), default="grant",
+                        help="when one descriptor read steps both halves of a pair; none for the RTL"
+                        " before the pair step")
     parser.add_argument("--two-priorities", action="store_true", help="add uniform multicast on priorities 0 and 1")
     parser.add_argument("--pause-seeds", type=int, default=1, help="seeds of the long-pause run")
     args = parser.parse_args()
@@ -760,13 +763,11 @@ def main():
 
     print(f"write registers: depth {args.write_depth}, admission {args.admission}"
           f" ({ADMISSION_RULES[args.admission]})")
-    if args.in_flight > 1 or args.release_precedence or args.pair_step:
-        names = [f"{args.in_flight} steps in flight per list"]
-        if args.release_precedence:
-            names.append("release-pointer precedence")
-        if args.pair_step:
-            names.append(f"pair step for {PAIR_STEP_RULES[args.pair_step]}")
-        print("read side: " + ", ".join(names))
+    names = [f"{args.in_flight} steps in flight per list"]
+    if args.release_precedence:
+        names.append("release-pointer precedence")
+    names.append(f"pair step {PAIR_STEP_RULES[args.pair_step]}")
+    print("read side: " + ", ".join(names))
 
     # ------------------------------------------------------------------------
     # Sustained rate

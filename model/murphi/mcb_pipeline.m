@@ -22,7 +22,15 @@ const
   MAX_CELLS     : 3;
   PAUSE_LISTS   : 0;
   DRAIN_CHECK   : false;
+  LIST_0_CELLS  : 3;
+  LIST_1_CELLS  : 3;
+  LIST_1_BOTH   : false;
   IDLE_LIMIT    : 8;
+
+  -- A pair step needs both halves of a pair in use. A cover that is never
+  -- hit fails the run, so the pair covers apply only where they can occur.
+  PAIR_COVER    : MAX_CELLS >= 2;
+  PAUSED_COVER  : MAX_CELLS >= 2 & PAUSE_LISTS > 0;
 
   -- pause levels of the last reader only
   PAUSED_READER : NUM_READERS - 1;
@@ -61,6 +69,7 @@ type
     lst       : list_t;
     mask      : mask_t;
     desc_only : boolean;
+    pair      : boolean;
   end;
 
   vis_entry_t : record
@@ -251,6 +260,31 @@ begin
   return total;
 end;
 
+function list_cells(p : list_t) : 0..NUM_CELLS + 1;
+var total : 0..NUM_CELLS + 1;
+begin
+  total := 0;
+  for c : cell_t do
+    if in_use[c] & pair_owner[pair_of(c)] = p then
+      total := total + 1;
+    end;
+  end;
+  if port_valid then
+    if port_list = p then
+      total := total + 1;
+    end;
+  end;
+  return total;
+end;
+
+function list_room(p : list_t) : boolean;
+begin
+  if p = 0 then
+    return list_cells(p) < LIST_0_CELLS;
+  end;
+  return list_cells(p) < LIST_1_CELLS;
+end;
+
 function any_free_pair() : boolean;
 begin
   return exists q : pair_t do pair_free[q] end;
@@ -286,6 +320,27 @@ begin
   pair_owner[q] := NO_LIST;
 end;
 
+procedure retire(c : cell_t; p : list_t);
+begin
+  assert credited[c] & logical[c].count = 0 "cell released with copies left";
+  in_use[c] := false;
+  undefine memory[c];
+  undefine logical[c];
+  undefine successor[c];
+  has_successor[c] := false;
+  data_written[c] := false;
+  credited[c] := false;
+  if has_last[p] then
+    if last[p] = c then
+      has_last[p] := false;
+      undefine last[p];
+    end;
+  end;
+  if half_of(c) = 1 then
+    free_pair(pair_of(c));
+  end;
+end;
+
 -- -----------------------------------------------------------------------------
 -- One core cycle
 -- -----------------------------------------------------------------------------
@@ -319,9 +374,28 @@ var
   pops           : 0..2;
   progress       : boolean;
   take           : boolean;
+  paired         : array [bank_t] of boolean;
+  pair_taken     : boolean;
+  pair_only      : boolean;
+  pair_released  : boolean;
+  pair_held      : boolean;
+  half_one       : cell_t;
 begin
   progress := false;
+  pair_taken := false;
+  pair_only := false;
+  pair_released := false;
+  pair_held := false;
   take := admits();
+
+  -- pair marks in the read cycle, from visibility at its start
+  for bank : bank_t do
+    if grant[bank].valid then
+      c := grant[bank].cell;
+      grant[bank].pair := half_of(c) = 0 & visible_tail[grant[bank].lst] != c + 1;
+    end;
+  end;
+
   -- requests
   for r : reader_t do
     chosen[r] := request_list(r) != NO_LIST;
@@ -340,6 +414,7 @@ begin
     undefine new_grant[bank].lst;
     undefine new_grant[bank].mask;
     undefine new_grant[bank].desc_only;
+    undefine new_grant[bank].pair;
     found := false;
     for k : reader_t do
       r2 := (round_robin[bank] + k) % NUM_READERS;
@@ -450,6 +525,7 @@ begin
     wb_valid[bank] := false;
     undefine wb_cell[bank];
     undefine wb_count[bank];
+    paired[bank] := false;
   end;
   for k : bank_t do
     b := (first_bank + k) % NUM_BANKS;
@@ -492,16 +568,36 @@ begin
         assert nxt = tail[p] "next pointer of the last cell is not the list's tail slot";
       end;
 
+      -- pair step when no granted reader is destined for the half-1 cell
+      if resolve[b].pair then
+        half_one := c + 1;
+        assert in_use[half_one] & data_written[half_one] "pair step over a cell not written";
+        if common(resolve[b].mask, logical[half_one].bitmap) = 0 then
+          paired[b] := true;
+          nxt := logical[half_one].next;
+          if has_successor[half_one] then
+            assert nxt = successor[half_one] "pair step does not lead to the next cell of the list";
+          else
+            assert nxt = tail[p] "pair step past the last cell does not lead to the tail slot";
+          end;
+        end;
+      end;
+
       for r : reader_t do
         if has(resolve[b].mask, r) then
           in_flight[r][p] := false;
           if !has(destined, r) | has(got, r) then
             head[r][p] := nxt;
             progress := true;
+            pair_taken := pair_taken | paired[b];
           elsif pause[r][p] then
             blocked[r][p] := true;
           end;
         end;
+      end;
+
+      if paired[b] & resolve[b].desc_only then
+        pair_only := true;
       end;
 
       sent := popcount(got);
@@ -525,27 +621,23 @@ begin
       c := resolve[bank].cell;
       p := resolve[bank].lst;
       if c = release[p] & forall r : reader_t do head[r][p] != c end then
-        assert credited[c] & logical[c].count = 0 "cell released with copies left";
         if half_of(c) = 0 then
           release[p] := c + 1;
         else
           release[p] := logical[c].next;
         end;
-        in_use[c] := false;
-        undefine memory[c];
-        undefine logical[c];
-        undefine successor[c];
-        has_successor[c] := false;
-        data_written[c] := false;
-        credited[c] := false;
-        if has_last[p] then
-          if last[p] = c then
-            has_last[p] := false;
-            undefine last[p];
+        retire(c, p);
+
+        -- pair release, the half-1 cell goes with a pair step unless a head stands on it
+        if paired[bank] then
+          half_one := c + 1;
+          if forall r : reader_t do head[r][p] != half_one end then
+            release[p] := logical[half_one].next;
+            retire(half_one, p);
+            pair_released := true;
+          else
+            pair_held := true;
           end;
-        end;
-        if half_of(c) = 1 then
-          free_pair(pair_of(c));
         end;
       end;
     end;
@@ -565,6 +657,12 @@ begin
       assert read_value.next = logical[c].next "read returns a stale next pointer";
       assert read_value.bitmap = logical[c].bitmap "read returns a stale bitmap";
       assert read_value.count = logical[c].count "read returns a stale copy count";
+      if grant[bank].pair then
+        half_one := c + 1;
+        assert !isundefined(memory[half_one].next) "half-1 descriptor read before it was written";
+        assert memory[half_one].next = logical[half_one].next "half-1 read returns a stale next pointer";
+        assert memory[half_one].bitmap = logical[half_one].bitmap "half-1 read returns a stale bitmap";
+      end;
     end;
   end;
 
@@ -644,6 +742,12 @@ begin
     pause[PAUSED_READER][toggle] := !pause[PAUSED_READER][toggle];
   end;
 
+  -- pair steps reached
+  cover !PAIR_COVER | pair_taken "pair step";
+  cover !PAIR_COVER | pair_released "pair release";
+  cover !PAIR_COVER | pair_held "pair step with a head left on the half-1 cell";
+  cover !PAUSED_COVER | pair_only "pair step of a descriptor-only grant";
+
   -- cycles without progress while draining
   if draining & !progress then
     assert idle + 1 < IDLE_LIMIT "no progress while draining: deadlock or livelock";
@@ -714,6 +818,7 @@ begin
     undefine grant[bank].lst;
     undefine grant[bank].mask;
     undefine grant[bank].desc_only;
+    undefine grant[bank].pair;
     resolve[bank] := grant[bank];
     round_robin[bank] := 0;
   end;
@@ -728,8 +833,9 @@ end;
 -- free pair that a reservation takes and the bank that bus allocation starts
 -- from. Both choices are free, which covers the rotation orders of the design.
 -- Where pauses are modeled, a cycle carries an offered cell or a pause change
--- but not both, and list 1 takes only cells for both readers (input 3 is the
--- list 1 cell for reader 0 alone), to keep the run under five minutes.
+-- but not both. To keep a run under five minutes, it can hold each list to a
+-- number of cells, and give list 1 only cells for both readers (input 3 is
+-- the list 1 cell for reader 0 alone).
 -- -----------------------------------------------------------------------------
 function drained() : boolean;
 begin
@@ -738,7 +844,9 @@ end;
 
 ruleset input : input_t; toggle : toggle_t; choice : pair_t; first_bank : bank_t do
   rule "cycle"
-    (PAUSE_LISTS = 0 | ((input = 0 | toggle = NO_TOGGLE) & input != 3))
+    (PAUSE_LISTS = 0 | input = 0 | toggle = NO_TOGGLE)
+    & (!LIST_1_BOTH | input != 3)
+    & (input = 0 | list_room((input - 1) / 2))
     & (first_bank = 0 | (resolve[0].valid & resolve[1].valid))
     & (choice = 0 | reserve_list() != NO_LIST)
     & (!draining | (input = 0 & toggle = NO_TOGGLE & !drained()))
@@ -768,10 +876,23 @@ begin
   end;
 end;
 
+-- A drained buffer holds only the open and reserved pairs of its lists, and
+-- every head and release pointer waits on the tail slot.
 rule "resume input"
   draining & drained()
 ==>
 begin
+  for q : pair_t do
+    assert pair_free[q] | exists p : list_t do
+      pair_of(tail[p]) = q | (has_reserved[p] & reserved[p] = q)
+    end "pair leaked after the buffer drained";
+  end;
+  for p : list_t do
+    assert release[p] = tail[p] "release pointer short of the tail after the buffer drained";
+    for r : reader_t do
+      assert head[r][p] = tail[p] "reader head short of the tail after the buffer drained";
+    end;
+  end;
   draining := false;
 end;
 
