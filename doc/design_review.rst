@@ -312,15 +312,16 @@ V5    C1 with D3. A PFC reset clears the port           serious   Fixed by D7. T
       force path, the case needs no metastability.
 ====  ================================================  ========  ================================================  ========================
 
-The fixes proposed for V2 and V3 were later modelled in the cycle model,
-with the RTL unchanged (Moccasin-MCB Models, section 2.5). Two steps of a
-list in flight meet the rate limits from two priorities up, but no modelled
-fix reaches 950 cells per 1,000 cycles on one priority, since the next pair
-of a list is known only from a descriptor read. For V3 the pair step as
-proposed here splits the readers of every grant and lowers uniform
+The fixes proposed for V2 and V3 were later modelled in the cycle model
+before any RTL was written (Moccasin-MCB Models, section 2.5). Two steps of
+a list in flight meet the rate limits from two priorities up, but no
+modelled fix reaches 950 cells per 1,000 cycles on one priority, since the
+next pair of a list is known only from a descriptor read. For V3 the pair
+step as proposed here splits the readers of every grant and lowers uniform
 multicast to 817 cells, while a pair step taken only when no reader of the
 grant is destined for the second half meets the limits after the pause
-(983.9 cells, 2,923.9 copies) and leaves uniform multicast unchanged.
+(983.9 cells, 2,923.9 copies) and leaves uniform multicast unchanged. Row
+D13 builds that pair step in the RTL.
 
 The four bench runs were written from these failing cases and run on the
 frozen RTL. ``reset_pfc_paused`` is a run of the sign-off bench check. The

@@ -1337,7 +1337,7 @@ Pause stop (cycles)                 <= 6        6 at most       not modeled     
 Single priority, cells per 1,000    none        250 to 500      250.0              250
 Cells and copies per 1,000 after a  none                        983.9 / 2,923.9    989 / 2,935
 pause of 20,000 cycles, full load
-Same, then at 80% load              none        800 offered     802.4 / 2,436.9    not run
+Same, then at 80% load              none        800 offered     792.5 / 2,468.7    not run
 ==================================  ==========  ==============  =================  ==========
 
 Under endless full load the copies run about 3% under three times the cells
@@ -1454,15 +1454,28 @@ from deadlock.
 The models encode the decisions of sections 3 and 4: visibility in arrival
 order after both writes, one step per granted cell, the masked count
 write-back ahead of a new half, a bypass valid for one read edge, and release
-at the slowest head. The results are given below.
+at the slowest head. The pipeline model also encodes the pair step of
+section 4.3.1 and the pair release of section 4.5, checks that a marked read
+finds the half-1 descriptor written, and, after draining, that no pair is
+lost and every head and release pointer stands on its list's tail. A run
+fails unless it reaches a pair step, a pair release and a pair step that
+leaves a head on the half-1 cell, and, in the runs with a pause, a pair step
+of a descriptor-only grant. The run with one cell has no pair step, and the
+message model has none. The results are given below.
 
 ===========================  =============================  ================
 Model                        Checks                         Result
 ===========================  =============================  ================
 Message model                ownership, order, deadlock     no error found
-Pipeline model, four runs    data, count, bypass, order,    no error found
-                             deadlock
+Pipeline model, five runs    data, count, bypass, order,    no error found
+                             deadlock, pair step and
+                             release, drain
 ===========================  =============================  ================
+
+The pipeline model fails, as it must, with a pair step taken while a
+granted reader is destined for the half-1 cell, without the pair release,
+and with a pair release while a head stands on the half-1 cell
+(``make -C model murphi-faults``).
 
 The models found one case that the design must allow. A count write-back
 can land on a cell that its own grant has just released, when the last
