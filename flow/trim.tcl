@@ -680,21 +680,20 @@ proc route_changes {} {
 # taken up whole for a pin beside a change, and the wires left around the
 # far pin closed its access. The wires of every net on the cells within
 # 2 um of such a pin are removed too, and the route runs again.
-set log $build/trim/trim.log
-set seen 0
+# The log file is not yet written when the error returns, so the router's
+# messages are also kept in a string.
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch route_changes message]} break
+    utl::teeStringBegin
+    set failed [catch route_changes message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
     if {$attempt == 4 || ![string match *DRT-1231* $message]} {
         error $message
     }
-    set source [open $log]
-    set text [read $source]
-    close $source
     set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    set pins [lrange [lmap {line pin} $found {set pin}] $seen end]
-    set seen [expr {$seen + [llength $pins]}]
+    set pins [lmap {line pin} $found {set pin}]
     if {[llength $pins] == 0} {
-        error "trim: the route stopped on DRT-1231, and $log names no pin"
+        error "trim: the route stopped on DRT-1231 and named no pin"
     }
     set reach [expr {2 * [$block getDbUnitsPerMicron]}]
     set cleared 0
