@@ -667,60 +667,11 @@ filler_placement {DECAP* FILLER*}
 global_connect
 
 set_thread_count 12
-proc route_changes {} {
-    detailed_route \
-        -droute_end_iter 30 \
-        -output_drc $::build/trim/route_drc.rpt \
-        -drc_report_iter_step 1 \
-        -verbose 1
-}
-
-# On run 39 the route stopped on a scan enable pin of the cell writer with
-# no access point (DRT-1231), far from every changed cell. Its net had been
-# taken up whole for a pin beside a change, and the wires left around the
-# far pin closed its access. The wires of every net on the cells within
-# 2 um of such a pin are removed too, and the route runs again.
-# The log file is not yet written when the error returns, so the router's
-# messages are also kept in a string.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch route_changes message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt == 4 || ![string match *DRT-1231* $message]} {
-        error $message
-    }
-    set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    set pins [lmap {line pin} $found {set pin}]
-    if {[llength $pins] == 0} {
-        error "trim: the route stopped on DRT-1231 and named no pin"
-    }
-    set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-    set cleared 0
-    foreach pin $pins {
-        set inst [$block findInst [file dirname $pin]]
-        if {$inst eq "NULL"} {
-            error "trim: DRT-1231 names $pin, whose cell is not in the database"
-        }
-        set box [$inst getBBox]
-        foreach other [$block getInsts] {
-            if {[[$other getMaster] getType] ne "CORE"} continue
-            set obox [$other getBBox]
-            if {[$obox xMax] < [$box xMin] - $reach || [$obox xMin] > [$box xMax] + $reach ||
-                [$obox yMax] < [$box yMin] - $reach || [$obox yMin] > [$box yMax] + $reach} continue
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                if {[$net getSigType] eq "CLOCK" && $other ne $inst} continue
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr cleared
-                }
-            }
-        }
-    }
-    puts "trim: route attempt $attempt stopped on [join $pins {, }]; wires of $cleared more nets removed"
-}
+detailed_route \
+    -droute_end_iter 30 \
+    -output_drc $build/trim/route_drc.rpt \
+    -drc_report_iter_step 1 \
+    -verbose 1
 
 file mkdir $build/final
 write_db  $build/final/mcb_final.odb

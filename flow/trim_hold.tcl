@@ -91,11 +91,6 @@ if {![info exists ::env(TRIM_REPLAY)]} {
         > $build/trim/setup_endpoints_$corner_name.rpt
     report_checks -path_delay min -group_path_count 20 -format end \
         > $build/trim/hold_endpoints_$corner_name.rpt
-    set report $build/trim/electrical_$corner_name.rpt
-    report_check_types -max_slew -max_capacitance -violators > $report
-    set source [open $report]
-    puts "trim_hold: slew and capacitance violations at $corner_name: [regexp -all VIOLATED [read $source]]"
-    close $source
     exit
 }
 
@@ -128,50 +123,6 @@ proc netlist {} {
     return [list $cells $pins $ports $nets]
 }
 lassign [netlist] cells_before pins_before ports_before nets_before
-
-# ------------------------------------------------------------------------------
-# Far loads at this corner
-# ------------------------------------------------------------------------------
-# Input pins load a net more at the fast corner than at the slow one, so the
-# far loads of a net whose slew comes from its wire can slew more here. On
-# run 38 the far pins of net26271 read 309 ps at SS and 329 ps at FF behind a
-# driver that switched in 12 ps, and the slow session of trim.tcl left them.
-# Each such net gets one buffer at the centre of its loads over 90% of the
-# limit, driving those loads alone, as trim.tcl does at the slow corner.
-set report $build/trim/electrical_far_$corner_name.rpt
-report_check_types -max_slew -violators > $report
-set source [open $report]
-set far_nets [dict create]
-foreach line [split [read $source] \n] {
-    if {![string match *VIOLATED* $line]} continue
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
-    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} { dict set far_nets [get_full_name $net] $net }
-}
-close $source
-set inserted 0
-set unit [$block getDbUnitsPerMicron]
-dict for {name net} $far_nets {
-    set pins {}
-    set x 0.0
-    set y 0.0
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-        if {[get_property $pin slew_max] < 0.9 * 320.0} continue
-        lappend pins $pin
-        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    set x [expr {$x / [llength $pins] / $unit}]
-    set y [expr {$y / [llength $pins] / $unit}]
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net $net -load_pins $pins \
-        -location [list $x $y] -buffer_name trim_${corner_name}_slew_$inserted \
-        -net_name trim_${corner_name}_slew_${inserted}_net
-    puts [format "trim_hold: net %s, %d far loads, buffer at (%.1f, %.1f) um" $name [llength $pins] $x $y]
-    incr inserted
-}
-puts "trim_hold: $inserted far-load buffers at $corner_name"
 
 # ------------------------------------------------------------------------------
 # Hold repair
