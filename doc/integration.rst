@@ -22,6 +22,12 @@ Release 1.0 of the block is signed off: its final database, from run 37
 measured it. The views of section 10 are built by ``make views`` from that
 database.
 
+These notes describe release 1.0. The design after it adds the pair step of
+the read side (Specification, section 4.3.1), which changes no port, pin,
+clock or register, but rebuilds the layout. Its figures come from runs 38
+and 39 (runs/r20), and a release built from it needs these notes taken
+again from its own final database.
+
 =====================
 2 Outline and Layers
 =====================

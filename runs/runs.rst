@@ -83,6 +83,14 @@ decided something are in this folder.
    36    1995d8c    trim again,         +6.07       0.0        +4.1    -          0       24,618        r19
                     sign-off
    37    1995d8c    trim, sign-off      +6.07       0.0        +4.1    -          0       24,618        r19
+   38    eee3474    synthesis           -           -          -       -          -       21,731        r20
+   38    eee3474    placement           +1.27       0.0        -79.1   -          -       23,546        r20
+   38    eee3474    clock tree, repair  -0.76       -0.001     -96.7   -          -       24,717        r20
+   38    eee3474    global route        -8.10       -0.06      +12.0   0          -       24,801        r20
+   38    eee3474    detailed route      -57.1       -3.50      -11.4   -          0       24,801        r20
+   38    eee3474    ECO                 -57.2       -0.90      -1.4    -          0       24,816        r20
+   38    eee3474    trim, sign-off      +10.31      0.0        +6.7    -          0       24,820        r20
+   39    eee3474    trim, 583 left      +11.68      0.0        +6.7    -          583     -             r20
    ====  =========  ==================  ==========  =========  ======  =========  ======  ============  =========
 
 The cell area of a synthesis run is the standard cells alone. The area at
@@ -176,3 +184,15 @@ run 36 exactly through the ECO stage (its ECO database is the same file,
 byte for byte), and its final database is byte for byte the one of run
 36's third row; it gave SIGNOFF PASS and passes the clock report (record
 r19).
+Run 38 is the committed flow from synthesis in an empty build folder on the
+RTL of design review row D13 (commit eee3474, flow of 4b38370). Its clock
+tree row gives the hold repair's own figure after 465 buffers, where the
+repair stopped short of its margin (RSZ-0064); the route stage's repair on
+global-route parasitics took hold to +12.0 ps. Its detailed route row is
+the ECO stage's extraction before repair (hold at FF), and its ECO row the
+ECO's own timing at its end. Its last row is ``make signoff``, which gave
+SIGNOFF FAIL on slew at FF alone (record r20).
+Run 39 redid run 38's trim stage on its ECO database with far-load buffers
+at FF (commit a832319) and a retry of the route around a pin without access
+point (4ec763c, 94a2f8a); its route ended with 583 violations, its slack is
+the stage's own on its extraction, and sign-off was not run (record r20).

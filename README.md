@@ -26,6 +26,54 @@ floorplan.
 
 ## Status
 
+This is branch `pair-step`: the design of release 1.0 (tag `v1.0`, signed
+off by run 37) with row D13 of the design review added after it, the pair
+step of the read side and the pair release (specification sections 4.3.1
+and 4.5), which close design review fault V3. The branch is **not merged**
+into `main` and is **not signed off**:
+- Run 38, the committed flow from synthesis in an empty build folder on the
+  RTL of D13 (commit eee3474, flow of 4b38370), gave **SIGNOFF FAIL**: 27
+  checks passed, and `electrical` failed on slew at FF on 20 pins of two
+  nets (worst 0.3291 ns against 0.32), whose far loads slew through their
+  wire and which the trim stage, repairing slew at SS, had left (record
+  runs/r20).
+- A trim stage with far-load buffers at FF as well (run 39) stopped its
+  route on a pin without access point, and a retry around that pin left
+  583 routing violations. Those flow changes were reverted, so the flow
+  here is that of runs 37 and 38.
+- `make ci` fails in `ci-flow`: the pair step's 2,020 cells take the
+  starting utilization of the fixed outline to 54.2%, over the band of 50
+  to 54% that the floorplan check holds. `ci-function` passes.
+
+With the pair step, `pause_recovery` gives 989 cells and 2,935 copies per
+1,000 cycles after a 20,000-cycle pause of output 0 (915 and 2,742 before),
+every bench run passes, and coverage and mutants are as before (100%,
+29 of 30 and 20 of 20, the same survivor). The change was reviewed from the
+requirements and the specification alone (design review, section 5), the
+pipeline model was extended and run (models, section 4), and the bench
+gained `pair_step` and `pair_step_rate` (checks, section 13.6). Fault V2
+stays open: one priority still carries 250 cells per 1,000 cycles, and three
+modelled fixes reach at most 500 (design review, row V2). It is the one row
+of `signoff/pending`.
+
+Run 38's sign-off figures against run 37's, from `runs/signoff.csv` and the
+sign-off report:
+
+| Figure | Run 37 (release 1.0) | Run 38 (this branch) |
+|---|---|---|
+| Verdict | SIGNOFF PASS, 28 checks | SIGNOFF FAIL, 27 passed, `electrical` failed |
+| Synthesized cells (sign-off count) | 74,532 | 76,552 |
+| Setup at SS / hold at FF | +6.07 / +4.11 ps | +10.31 / +6.73 ps |
+| Port skew SS / FF, clock slew TT | 33.0 / 38.0 ps, 29.3 ps | 32.4 / 38.6 ps, 27.6 ps |
+| Slew, worst pin | 0.3185 ns at SS | 0.3291 ns at FF (limit 0.32) |
+| IR drop VDD / VSS | 2.05 / 1.81% | 2.08 / 2.01% |
+| Power on the workload, TT | 121.8 mW | 122.5 mW |
+| Starting utilization (floorplan check) | 53.7% | 54.2% (band 50 to 54%) |
+
+The project's checks of `make signoff` (scan, clock report, views) were not
+run on run 38's database. Everything below this paragraph describes release
+1.0 and run 37 as on `main`.
+
 Release 1.0 is the design at tag `v1.0`. It is **signed off** by the
 project's sign-off command, and meets every project target except the two
 bench runs of design review faults V2 and V3 (below).
