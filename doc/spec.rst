@@ -253,9 +253,10 @@ A list is in flight from its request cycle until its resolve cycle ends.
 The step of the resolve is registered and lands in the head at the end of
 the next cycle, and in that cycle the request logic and the release check
 take the stepped cell from the step register, so the list can be requested
-again at once. One reader therefore steps a list at most once in four
-cycles, and traffic of a single priority is held to 250 cells per 1,000
-cycles. A request that is not granted frees its list in the cycle after the
+again at once. One reader therefore reads a list at most once in four
+cycles and steps it by at most two cells, and traffic of a single priority is
+held to 250 cells per 1,000 cycles when its readers need both halves of its
+pairs, and to 500 at best (Moccasin-MCB Design Review, row V2). A request that is not granted frees its list in the cycle after the
 grant. The first-copy latency is nine cycles, as cycles 5 to 9 after
 acceptance are the request, grant, read, resolve and copy of a cell made
 visible at edge 4.
@@ -331,10 +332,38 @@ or when it got a copy. A destined reader that got no bus, or is paused,
 stays on the cell and asks again. A paused destined reader also sets the
 blocked flag of its list, which clears when its pause is lifted. The next
 cell is the head plus one for half 0, and the next field of the descriptor
-for half 1. The step, the blocked mark and the next cell of each reader are
-registered at the end of the resolve cycle and land in the head and the
-blocked flags of the resolved list one cycle later. A reader steps only past the cell that it was granted, so the
-readers of one priority stay on one cell and their requests keep merging.
+for half 1, except after a pair step (section 4.3.1). The step, the blocked
+mark and the next cell of each reader are registered at the end of the
+resolve cycle and land in the head and the blocked flags of the resolved
+list one cycle later. Every reader of one grant that steps lands on the same
+cell, so the readers of one priority stay on one cell and their requests
+keep merging.
+
+4.3.1 Pair step
+---------------
+
+One descriptor read returns both halves of a pair, so a grant of a half-0
+cell can step its readers past the half-1 cell as well. In the read cycle
+the grant of a half-0 cell is marked when the half-1 cell of its pair is
+visible, that is when ``visible_tail`` of the granted list, as registered at
+edge R, differs from the half-1 cell. Every grant is marked so, a
+descriptor-only grant too, and the mark is registered at edge R+1 beside
+the bus order. The half-1 descriptor is then in the array when the bank
+reads at edge R+1, as the granted cell's own descriptor is (section 3.3). In the resolve cycle a marked grant takes a pair step when
+no granted reader has its bit set in the half-1 bitmap, whether that
+reader is paused or not and whether the grant is descriptor-only or not.
+Each reader of the grant that steps then takes the next field of the
+half-1 descriptor as its next cell. A reader that does not step stays on
+the half-0 cell, as without the pair step.
+
+The pair step is taken for the whole grant or not at all, so every reader
+of the grant that steps lands on the same cell. A pair step skips only a
+cell that none of its readers needs, and the copy count of the half-1 cell is neither read nor written
+by it. With a half-1 cell that some granted reader needs, the grant steps
+one cell, as before. The pair step is what lets an output that stands far
+behind the others, after a long pause, step two cells in one read and catch
+up (Moccasin-MCB Design Review, row V3). It does not change the rate of one
+list, which still moves at most one pair in four cycles.
 
 4.4 Copy count and bypass
 =========================
@@ -366,13 +395,29 @@ pointer, equal to its slowest head. The release check runs in the copy
 cycle, on the current heads, which include the steps of the resolve still
 held in the step registers.
 When the granted cell equals the release pointer of its list and no head of
-the list still equals it, the cell is released. The release pointer moves to
-the next cell at the end of that cycle. The release is registered
-(``release_*`` two cycles after the resolve), and at the end of that cycle
-the held count of the stored class falls by one and a released half-1 cell
-returns its pair to the free-pair bitmap. The allocator works from a registered
-free candidate per bank, so a returned pair can be reserved from the second
-cycle after its release.
+the list still equals it, the cell is released. When that grant took a pair
+step and no head of the list equals the half-1 cell of the pair either, the
+half-1 cell is released with it, and the release pointer moves to the next
+field of the half-1 descriptor. Otherwise the release pointer moves to the
+next cell of the released cell. It moves at the end of the check cycle. The
+release is registered (``release_*`` two cycles after the resolve, with a
+pair flag and the class of the half-1 cell beside the cell and its class),
+and at the end of that cycle the held count of the stored class of each
+released cell falls by one, so a held count can fall by up to eight in one
+cycle, and a released half-1 cell returns its pair to the
+free-pair bitmap. The allocator works from a registered free candidate per
+bank, so a returned pair can be reserved from the second cycle after its
+release.
+
+A half-1 cell released with its pair has had every copy sent. The heads of
+a list never stand behind its release pointer, and no head stands on either
+half of the pair, so every head has passed the half-1 cell. A reader passes
+a cell only with its copy, when it is not destined, or by a pair step, which
+no destined reader takes. When a head still stands on the half-1 cell, only
+the half-0 cell is released, and the half-1 cell is released by the check
+of its own grant, as any other cell. Without the pair release a half-1 cell
+that every reader passed by pair steps would never be granted again, and
+would never leave its list.
 
 A paused output holds every cell of that priority behind its head, so such
 cells stay in the store even when all their copies have gone. They are no
@@ -1242,7 +1287,8 @@ write-back                                           = 738 ps
 Grant and resolve registers  0           0           941 - 28 - 55
 to bank address                                      = 858 ps
 Descriptor read data to      0           0           941 - 28 - 240
-step and copy registers                              = 673 ps less setup
+step, copy and check                                 = 673 ps less setup
+registers
 Cell read data to read bus   0           0           941 - 28 - 240
 register                                             = 673 ps less setup
 Credit to occupancy and      0           +120 ps     941 + 120 - 28
@@ -1269,15 +1315,17 @@ uniform over 0 to 7 and its owner over 0 to 63. Cells are offered in every
 cycle and no output is paused. Each of the figures below is printed by its
 own bench run. Single-priority traffic at full rate and the rate after a
 long pause of one output are measured figures, not targets. The design
-bounds single-priority traffic at one cell in four cycles, because a list
-is in flight for four cycles per step. The figures are given below. The
-bench figures come from the sign-off bench runs at L = 2 on the RTL with the
-five-stage read pipeline of section 4 (commit 2327daf). Those for a single
-priority and after the long pause come from the runs
-``workload_one_priority`` and ``pause_recovery`` of ``make review-runs`` on
-the frozen RTL. The cycle model figures are the lowest of three seeds from
-its default run (``make model``) on the same pipeline, which uses the
-admission rule of section 3.1.
+bounds single-priority traffic at one read of a list in four cycles, because
+a list is in flight for four cycles per read, and a read steps one cell, or
+two with a pair step. The figures are given below. The bench figures come
+from the sign-off bench runs at L = 2 on the RTL with the five-stage read
+pipeline of section 4 (commit 2327daf), which the pair step of section
+4.3.1 (commit eee3474) left unchanged. Those for a single priority and after
+the long pause come from the runs ``workload_one_priority`` and
+``pause_recovery`` of ``make review-runs`` at commit eee3474. The cycle
+model figures are the lowest of three seeds from its default run (``make
+model``) on the same pipeline, which uses the admission rule of section 3.1
+and the pair step.
 
 ==================================  ==========  ==============  =================  ==========
 Figure                              Limit       Design value    Cycle model        Bench
@@ -1286,10 +1334,10 @@ Cells per 1,000 cycles              >= 950      1,000 offered   993.3           
 Copies per 1,000 cycles             >= 2,850    3,000 offered   2,898.0            2,902
 First-copy latency (cycles)         <= 11       9               9                  9
 Pause stop (cycles)                 <= 6        6 at most       not modeled        5
-Single priority, cells per 1,000    none        250 at most     250.0              250
-Cells and copies per 1,000 after a  none                        894.6 / 2,684.0    915 / 2,742
+Single priority, cells per 1,000    none        250 to 500      250.0              250
+Cells and copies per 1,000 after a  none                        983.9 / 2,923.9    989 / 2,935
 pause of 20,000 cycles, full load
-Same, then at 80% load              none        800 offered     802.4 / 2,436.9    not run
+Same, then at 80% load              none        800 offered     792.5 / 2,468.7    not run
 ==================================  ==========  ==============  =================  ==========
 
 Under endless full load the copies run about 3% under three times the cells
@@ -1304,11 +1352,13 @@ requirements allow for bank conflicts.
 After output 0 has been paused on every priority for 20,000 cycles, with
 the ingress obeying the pause requests, the store is full. Reader 0 then
 stands behind about 500 held cells of each class and its requests no longer
-merge with those of the other readers, so the block runs at about 895 cells
-per 1,000 cycles for as long as the input stays at full rate. When the
-offered load falls to 80%, reader 0 catches up and the full rate returns
-(989.2 cells and 2,911.1 copies per 1,000 cycles in the next window at full
-load). The cycle model and its results are described in Moccasin-MCB
+merge with those of the other readers. Alone in its grants, it takes a pair
+step whenever it is not destined for the half-1 cell, five times in eight,
+so it steps faster than the input and catches up while the input stays at
+full rate. Without the pair step the block ran at about 895 cells per 1,000
+cycles for as long as full load lasted (915 cells and 2,742 copies on the
+bench), and caught up only once the offered load fell (Moccasin-MCB Design
+Review, row V3). The cycle model and its results are described in Moccasin-MCB
 Models, section Cycle Model.
 
 10.2 Measurement rules
@@ -1404,15 +1454,28 @@ from deadlock.
 The models encode the decisions of sections 3 and 4: visibility in arrival
 order after both writes, one step per granted cell, the masked count
 write-back ahead of a new half, a bypass valid for one read edge, and release
-at the slowest head. The results are given below.
+at the slowest head. The pipeline model also encodes the pair step of
+section 4.3.1 and the pair release of section 4.5, checks that a marked read
+finds the half-1 descriptor written, and, after draining, that no pair is
+lost and every head and release pointer stands on its list's tail. A run
+fails unless it reaches a pair step, a pair release and a pair step that
+leaves a head on the half-1 cell, and, in the runs with a pause, a pair step
+of a descriptor-only grant. The run with one cell has no pair step, and the
+message model has none. The results are given below.
 
 ===========================  =============================  ================
 Model                        Checks                         Result
 ===========================  =============================  ================
 Message model                ownership, order, deadlock     no error found
-Pipeline model, four runs    data, count, bypass, order,    no error found
-                             deadlock
+Pipeline model, five runs    data, count, bypass, order,    no error found
+                             deadlock, pair step and
+                             release, drain
 ===========================  =============================  ================
+
+The pipeline model fails, as it must, with a pair step taken while a
+granted reader is destined for the half-1 cell, without the pair release,
+and with a pair release while a head stands on the half-1 cell
+(``make -C model murphi-faults``).
 
 The models found one case that the design must allow. A count write-back
 can land on a cell that its own grant has just released, when the last

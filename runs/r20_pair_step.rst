@@ -8,9 +8,7 @@ which is the rate of the input, so it never caught up (``pause_recovery``:
 915 cells and 2,742 copies per 1,000 cycles). Row D13 adds the pair step
 and the pair release (Moccasin-MCB Specification, sections 4.3.1 and 4.5).
 This record covers the RTL change and the two runs that took it through the
-flow and sign-off. The change, its documents and its flow are on branch
-``pair-step`` (commit 8504856), which is not merged, so the sections that
-this record cites for the pair step are those of that branch.
+flow and sign-off.
 
 The change
 ==========
