@@ -807,16 +807,17 @@ entered in the table below.
 ==============  =========  ==================  ==================
 Group           Intended   Achieved at SS      Achieved at FF
 ==============  =========  ==================  ==================
-``sram_bank``   0 ps       -1.0 ps             -4.9 ps
-``desc_write``  +120 ps    +125.9 ps           +71.8 ps
-``accounting``  +120 ps    +120.5 ps           +69.6 ps
+``sram_bank``   0 ps       +6.4 ps             +1.9 ps
+``desc_write``  +120 ps    +124.5 ps           +68.3 ps
+``accounting``  +120 ps    +119.9 ps           +69.6 ps
 ==============  =========  ==================  ==================
 
 The achieved offsets are the mean arrival of each group less the mean of the
 registers outside the groups, from ``make clock_report`` on the parasitics
-that sign-off extracted from run 37's final database (runs/r19), which
-passes sign-off. Within each group the arrivals spread from -32.4 to
-+27.5 ps (``sram_bank``) and from 99.6 to 138.4 ps (``accounting``) at SS. The
+that sign-off extracted from run 40's final database (runs/r21), which
+passes sign-off (run 37, release 1.0: -1.0, +125.9 and +120.5 ps at SS).
+Within each group the arrivals spread from -35.6 to +52.8 ps
+(``sram_bank``) and from 100.2 to 145.3 ps (``accounting``) at SS. The
 branches are built at the slow corner, so the fast-corner offsets are about
 60% of the slow ones.
 
@@ -998,15 +999,16 @@ Block                                120.3       171.8         42,043
 One feed point, mean                             12.3
 ===================================  ==========  ============  ==============
 
-The release run (run 37, runs/r19) carries 121.81 mW, 174.0 mA a net, and
-its feed points supply 8.6 to 16.9 mA of ``VDD`` and 8.4 to 18.2 mA of
-``VSS`` each (``make feed-currents``), with a drop of 2.05% and 1.81%.
+Run 40 (runs/r21) carries 122.74 mW, 175.3 mA a net, and its feed points
+supply 9.0 to 16.7 mA of ``VDD`` and 8.8 to 18.1 mA of ``VSS`` each
+(``make feed-currents``), with a drop of 1.85% and 1.58% (run 37, release
+1.0: 121.81 mW, 2.05% and 1.81%).
 
 The macros draw 69% of the current on 29% of the area, and the four
 descriptor macros, which stand in one column across the middle of the core,
 draw 45 µA/µm², 25 times the mean of the standard cells.
 
-The sign-off run of run 37 gives 121.8 mW at TT on the workload. Its split by ``scripts/power_split.py`` is
+The sign-off run of run 40 gives 122.7 mW at TT on the workload. Its split by ``scripts/power_split.py`` is
 given below. The macros' part rests on their typical views and the assumed
 full-rate power of the limits file (9.0 mW a cell-store macro and 3.0 mW a
 descriptor macro), so it is an estimate.
@@ -1015,11 +1017,11 @@ descriptor macro), so it is an estimate.
 Part                 Internal    Switching   Leakage     Total
                      (mW)        (mW)        (mW)        (mW)
 ===================  ==========  ==========  ==========  ==========
-Macros               82.32       1.19        1.031       84.54
-Clock network        2.09        1.42        0.011       3.52
-Registers            10.23       0.56        0.031       10.82
-Other logic          12.65       10.05       0.229       22.93
-Block                107.29      13.22       1.302       121.81
+Macros               82.32       1.23        1.031       84.58
+Clock network        2.01        1.42        0.015       3.45
+Registers            10.39       0.62        0.030       11.04
+Other logic          13.30       10.14       0.242       23.69
+Block                108.02      13.40       1.318       122.74
 ===================  ==========  ==========  ==========  ==========
 
 8.4.2 Layer resistance

@@ -91,6 +91,13 @@ decided something are in this folder.
    38    eee3474    ECO                 -57.2       -0.90      -1.4    -          0       24,816        r20
    38    eee3474    trim, sign-off      +10.31      0.0        +6.7    -          0       24,820        r20
    39    eee3474    trim, 583 left      +11.68      0.0        +6.7    -          583     -             r20
+   40    eee3474    synthesis           -           -          -       -          -       21,731        r21
+   40    eee3474    placement           -0.16       -0.0002    -79.4   -          -       23,469        r21
+   40    eee3474    clock tree, repair  +0.72       0.0        +7.2    -          -       24,823        r21
+   40    eee3474    global route        -6.50       -0.02      +3.9    0          -       24,875        r21
+   40    eee3474    detailed route      -29.2       -0.55      -19.1   -          0       24,875        r21
+   40    eee3474    ECO, 21,854 left    -22.5       -0.12      -10.0   -          21,854  24,892        r21
+   40    eee3474    trim, sign-off      +9.29       0.0        +5.7    -          0       24,896        r21
    ====  =========  ==================  ==========  =========  ======  =========  ======  ============  =========
 
 The cell area of a synthesis run is the standard cells alone. The area at
@@ -196,3 +203,13 @@ Run 39 redid run 38's trim stage on its ECO database with far-load buffers
 at FF (commit a832319) and a retry of the route around a pin without access
 point (4ec763c, 94a2f8a); its route ended with 583 violations, its slack is
 the stage's own on its extraction, and sign-off was not run (record r20).
+Run 40 is ``make signoff`` in an empty build folder on the same RTL with
+the flow of commit afd7935 (the floorplan removes the mapper's buffers, slew
+margins in the route and trim stages). Its ECO route stopped on a pin
+without access point; commit d07c1c7 mended the stage's retry, and the same
+``make signoff`` was started again, redoing the ECO stage and all after it
+on the unchanged earlier databases. Its detailed route row is the ECO
+stage's extraction before repair (hold at FF); its ECO row is the ECO's
+own timing, whose route ended with 21,854 violations left after 30 passes,
+which the trim stage's route took to none. Its last row is sign-off's,
+which gave SIGNOFF PASS (record r21).
