@@ -18,6 +18,17 @@ link_design mcb
 source $::env(FLOW_DIR)/libraries.tcl
 
 # ------------------------------------------------------------------------------
+# Synthesis buffers
+# ------------------------------------------------------------------------------
+# The mapper buffers and sizes for the clock period without placement: on the
+# netlist of run 38 that is 6,540 buffers of 500 um2, and the starting
+# utilization read 54.2 %, over the band of 50 to 54 % of specification
+# section 8.1. The resizer buffers every net again at placement, where the
+# loads' places are known (place.tcl), so the floorplan takes the logic
+# without them.
+remove_buffers
+
+# ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
 # A 2.2:1 core of 512 rows at 52 % starting utilization.

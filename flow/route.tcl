@@ -62,8 +62,13 @@ report_tns
 # count. Each round repairs without it and routes the whole design again. The
 # second route moved the worst setup slack of run 29 from +0.1 to -38.7 ps,
 # so a second round follows while the slack is more than 10 ps short.
+#
+# Slew is repaired with a margin of 10 % of the limit. Run 38 left two nets of
+# 43 and 58 loads at 309 ps at the slow corner after the route, and their far
+# loads read 329 ps at the fast corner, whose input pins load the wire more;
+# both repairs before the detailed route left them alone, under the limit.
 for {set round 1} {$round <= 2} {incr round} {
-    repair_design
+    repair_design -slew_margin 10
     repair_timing -setup -repair_tns 100 -max_utilization 70 -max_iterations 3000
     repair_timing -hold -hold_margin 15 -max_buffer_percent 25 -max_utilization 70
     detailed_placement -max_displacement {40 60}

@@ -445,10 +445,18 @@ set left [report_state slew_swaps]
 # 363 ps through the wire. The resizer found 3 of the 37 pins. Each such
 # net gets one buffer at the centre of its loads over slew_share of the
 # limit, driving those loads alone.
+#
+# A net is taken when a load is over slew_trigger of the limit at this
+# corner, not at the limit itself: run 38's two nets read 309 ps here and
+# failed sign-off at the fast corner with 329 ps, since the fast corner's
+# input pins load the wire more (6.5 % on those nets).
 set slew_share 0.9
-proc far_loads {share} {
+set slew_trigger 0.95
+proc far_loads {share trigger} {
     set nets [dict create]
+    set_max_transition [expr {$trigger * 320.0}] [current_design]
     report_check_types -max_slew -violators -corner slow > $::build/trim/electrical_far.rpt
+    set_max_transition 320.0 [current_design]
     set source [open $::build/trim/electrical_far.rpt]
     foreach line [split [read $source] \n] {
         if {![string match *VIOLATED* $line]} continue
@@ -472,7 +480,7 @@ proc far_loads {share} {
     }
     return $far
 }
-set far [far_loads $slew_share]
+set far [far_loads $slew_share $slew_trigger]
 set inserted 0
 foreach entry $far {
     lassign $entry net_name net pins
@@ -480,7 +488,7 @@ foreach entry $far {
     set x 0.0
     set y 0.0
     foreach pin $pins {
-        if {[get_property $pin slew_max] > 320.0} { incr violating }
+        if {[get_property $pin slew_max] > $slew_trigger * 320.0} { incr violating }
         set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
         set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
         set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
