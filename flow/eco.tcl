@@ -290,9 +290,13 @@ global_connect
 # Detailed route of the changed nets
 # ------------------------------------------------------------------------------
 # A pin that the router finds without an access point stops it (DRT-1231),
-# on nets that the ECO did not touch too. The net of that pin loses its wires
-# and the route runs again, at most three times; the pin is read from the
-# log, since the error carries its code alone.
+# on nets that the ECO did not touch too: a net taken up whole for a pin
+# beside a change must reach its far pins again, and the wires left around a
+# far pin can close its access. Then the wires of every net on the cells
+# within 2 um of that pin are removed as well, and the route runs again, at
+# most three times. The error carries its code alone and the log file is not
+# yet written when it returns (run 40: "DRT-1231 without a pin in the log"),
+# so the router's messages are kept in a string.
 set_thread_count 12
 proc route_changed {} {
     global build
@@ -303,31 +307,47 @@ proc route_changed {} {
         -verbose 1
 }
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch route_changed message]} {
+    utl::teeStringBegin
+    set failed [catch route_changed message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
         break
     }
     if {$attempt > 3 || ![string match *DRT-1231* $message]} {
         error $message
     }
-    set source [open $build/eco/eco.log]
-    set log [read $source]
-    close $source
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    set pins [lmap {line pin} $found {set pin}]
     if {[llength $pins] == 0} {
-        error "DRT-1231 without a pin in the log"
+        error "eco: the route stopped on DRT-1231 and named no pin"
     }
-    # The log gives the database's name, brackets escaped.
-    set pin [lindex $pins end]
-    set split [string last / $pin]
-    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-        error "DRT-1231 on $pin, whose cell is not found"
+    # The messages give the database's names, brackets escaped.
+    set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+    set cleared 0
+    foreach pin $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: DRT-1231 names $pin, whose cell is not in the database"
+        }
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+            if {[[$other getMaster] getType] ne "CORE"} continue
+            set obox [$other getBBox]
+            if {[$obox xMax] < [$box xMin] - $reach || [$obox xMin] > [$box xMax] + $reach ||
+                [$obox yMax] < [$box yMin] - $reach || [$obox yMin] > [$box yMax] + $reach} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[$net getSigType] eq "CLOCK" && $other ne $inst} continue
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
+            }
+        }
     }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: route attempt $attempt stopped at $pin (DRT-1231); wires of [$net getName] removed"
+    puts "eco: route attempt $attempt stopped at [join $pins {, }] (DRT-1231); wires of $cleared more nets removed"
 }
 
 write_db $build/eco/mcb_eco.odb
