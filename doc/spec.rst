@@ -868,6 +868,17 @@ Scan flip-flops over plain ones         10,230       747
 Total                                                22,188
 ======================================  ===========  ===========
 
+The starting utilization is read from the database that scan insertion
+leaves, before any repair. Since commit afd7935 the floorplan stage first
+removes the buffers that the mapper inserts for the clock period without
+placement, and the resizer buffers each net again at placement, where its
+loads' places are known. The pair step of design review row D13, an RTL
+change after freeze, added 2,020 synthesized cells (217 µm²): with the
+mapper's 6,540 buffers (about 500 µm²) the starting utilization of its
+netlist read 54.2% (run 38), over the band of 50 to 54% that the floorplan
+check holds; without them it reads 53.1% (run 40). The outline stands
+unchanged.
+
 ======================  ==================  ===========
 Outline                 Width x height      Area (µm²)
 ======================  ==================  ===========

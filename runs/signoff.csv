@@ -9,16 +9,16 @@ mcb,bench_first_copy_cycles,9
 mcb,bench_pause_stop_cycles,5
 mcb,bench_workload_end_ns,11434
 mcb,bench_workload_start_ns,2014
-mcb,cell_area_um2,12441.7
+mcb,cell_area_um2,12517.2
 mcb,core_area_um2,42042.7
 mcb,die_area_um2,43972.3
 mcb,excepted_endpoints,13244
 mcb,exceptions,19
-mcb,hold_slack_ns,0.006731
+mcb,hold_slack_ns,0.005704
 mcb,max_delays_ns,12.8235
 mcb,period_ns,0.94118
-mcb,power_mw,122.464
-mcb,setup_slack_ns,0.010313
+mcb,power_mw,122.743
+mcb,setup_slack_ns,0.009291
 mcb,synth_cells,76552
 mcb,timed_endpoints,47121
-mcb,wire_length_um,1.17347e+06
+mcb,wire_length_um,1.02187e+06
