@@ -28,7 +28,7 @@ the pairs. `doc/layout_placed.png` is run 40's placement.
 `main` holds the design of release 1.0 (tag `v1.0`, signed off by run 37)
 with row D13 of the design review added: the pair step of the read side and
 the pair release (specification sections 4.3.1 and 4.5), which close design
-review fault V3. It was built on branch `pair-step` and merged at aa36221.
+review fault V3. It was built on branch `pair-step` and merged at 4616bc6.
 
 **Signed off.** Run 40 is `make signoff` in an empty build folder on the
 RTL of D13 (eee3474) with the flow of afd7935. Its ECO route stopped on a
