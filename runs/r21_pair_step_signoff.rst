@@ -87,8 +87,15 @@ The ECO route's retry ran twice: attempt 2 stopped in its third pass on
 keep-out, 1,872 metal spacing, 1,207 end-of-line spacing, 660 cut spacing),
 spread over the whole core. Attempts 2 and 3 began with 48,725 and 49,863
 violations after their first pass, against about 21,000 at 90% of the first
-attempt's first pass. It is not known why; one possible cause, not checked,
-is that a stopped route leaves part of its wires in the database. The trim
+attempt's first pass. The cause is not checked. The log shows that each
+attempt runs in the same OpenROAD session: the first stopped in its first
+pass, after its workers had routed about 80% of the core, and the second
+call of ``detailed_route`` built its region query and pin access again from
+the database. If the router keeps the wires of the stopped pass in its own
+copy of the design, the next attempt routes over them, which would give
+about twice the violations. Running each retry in a fresh session, from a
+database written after the wires are removed, would avoid that; it is not
+built. The trim
 stage's route, which takes up the nets of its changed cells and of their
 neighbours within 1 um, began from those violations (8,030 after its first
 pass) and ended with none after six passes, and sign-off's

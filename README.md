@@ -169,7 +169,8 @@ Open:
   without access point, its third attempt ended with 21,854 violations over
   the whole core, which the trim stage's route then cleared. Why the
   retried routes began with over twice the violations of the first is not
-  known (record r21).
+  checked; each retry runs in the same session as the stopped route, and a
+  retry in a fresh session is the fix proposed in record r21, not built.
 - The register port still starts an access during a core reset, and a reset
   can cut the first done level to one core cycle (design review, row V6).
 - Margins are small: setup +9.29 ps at SS, hold +5.70 ps at FF, insertion
