@@ -126,3 +126,14 @@ the views are built and read back (pass). ``make review-runs`` passes five
 runs, ``pause_recovery`` among them, and fails ``workload_one_priority``
 (250 and 499 cells per 1,000 cycles), fault V2, so ``make signoff`` exits
 with an error, as it must while V2 is open.
+
+Run 41
+======
+
+Run 41 is ``make signoff`` at commit d07c1c7 from a clean checkout with an
+empty build folder, in one invocation. Its ECO route stopped twice on the
+same pins as run 40's, its ECO database and its final database are byte
+for byte run 40's (``cmp``), and sign-off gave **SIGNOFF PASS**, 28 checks,
+with the figures of ``runs/signoff.csv`` unchanged. The project's checks,
+the clock report and the views check pass; ``make review-runs`` fails
+``workload_one_priority`` alone, as on run 40.

@@ -98,6 +98,7 @@ decided something are in this folder.
    40    eee3474    detailed route      -29.2       -0.55      -19.1   -          0       24,875        r21
    40    eee3474    ECO, 21,854 left    -22.5       -0.12      -10.0   -          21,854  24,892        r21
    40    eee3474    trim, sign-off      +9.29       0.0        +5.7    -          0       24,896        r21
+   41    eee3474    trim, sign-off      +9.29       0.0        +5.7    -          0       24,896        r21
    ====  =========  ==================  ==========  =========  ======  =========  ======  ============  =========
 
 The cell area of a synthesis run is the standard cells alone. The area at
@@ -213,3 +214,7 @@ stage's extraction before repair (hold at FF); its ECO row is the ECO's
 own timing, whose route ended with 21,854 violations left after 30 passes,
 which the trim stage's route took to none. Its last row is sign-off's,
 which gave SIGNOFF PASS (record r21).
+Run 41 is ``make signoff`` at commit d07c1c7 from a clean checkout with an
+empty build folder. Its ECO and final databases are byte for byte those of
+run 40, and it gave SIGNOFF PASS with the same recorded figures (record
+r21).

@@ -46,10 +46,11 @@ SIGNOFF PASS mcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, f
 
 The flow and RTL files of `main` are those of run 40 (d07c1c7); the commits
 after it change documents, run records and pictures only. Every figure of
-this README is run 40's unless it names another run. Run 40 is not a single
-`make signoff` from a clean checkout, so no release is tagged on it; a
-release run from a clean checkout with an empty build folder (run 41) was
-started at d07c1c7 and is not recorded here.
+this README is run 40's unless it names another run. Run 41, `make signoff` at d07c1c7
+from a clean checkout with an empty build folder in one invocation, repeats
+run 40 byte for byte (its ECO and final databases are the same files) and
+gave SIGNOFF PASS with the same figures (record runs/r21). No release tag
+is set on it yet: `signoff run --release` was not run on it.
 
 What changed since release 1.0, and why (records runs/r20 and runs/r21):
 - RTL: row D13 (eee3474), reviewed from the requirements and the
