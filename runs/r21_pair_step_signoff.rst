@@ -137,3 +137,17 @@ for byte run 40's (``cmp``), and sign-off gave **SIGNOFF PASS**, 28 checks,
 with the figures of ``runs/signoff.csv`` unchanged. The project's checks,
 the clock report and the views check pass; ``make review-runs`` fails
 ``workload_one_priority`` alone, as on run 40.
+
+``signoff run signoff/mcb.toml --release -j 8`` on run 41's database, with
+its own output folder, gave the release verdict below (checks in the order
+that they ended)::
+
+   PASS  slack        42 of 42 items passed, 477 s
+   PASS  clocks       22 of 22 items passed, 1314 s
+   PASS  drc          3 of 3 items passed, 1465 s
+   PASS  mutants      2 of 2 items passed, 1571 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS mcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 (tag ``v1.1``) is this state.

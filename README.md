@@ -49,8 +49,9 @@ after it change documents, run records and pictures only. Every figure of
 this README is run 40's unless it names another run. Run 41, `make signoff` at d07c1c7
 from a clean checkout with an empty build folder in one invocation, repeats
 run 40 byte for byte (its ECO and final databases are the same files) and
-gave SIGNOFF PASS with the same figures (record runs/r21). No release tag
-is set on it yet: `signoff run --release` was not run on it.
+gave SIGNOFF PASS with the same figures (record runs/r21). `signoff run
+signoff/mcb.toml --release` on run 41's database gave SIGNOFF PASS, 29
+checks, and release 1.1 (tag `v1.1`) is this state (section Release 1.1).
 
 What changed since release 1.0, and why (records runs/r20 and runs/r21):
 - RTL: row D13 (eee3474), reviewed from the requirements and the
@@ -190,6 +191,45 @@ Open:
   specification leaves free, since any start gives the same order four
   cycles later (checks, section 13.5).
 - `rdN_priority` has no specified value while `rdN_valid` is low.
+
+## Release 1.1
+
+Tag `v1.1` (annotated) marks release 1.1 of `mcb`, on the commit that adds
+this section. Its figures are run 40's and run 41's, which are the same
+(record runs/r21).
+
+What 1.1 contains, beyond release 1.0:
+- the RTL of design review row D13, the pair step and pair release of the
+  read side (specification sections 4.3.1 and 4.5), which closes fault V3,
+  with the bench runs `pair_step` and `pair_step_rate` and the pipeline
+  model's pair step;
+- the flow of d07c1c7: the floorplan without the mapper's buffers, slew
+  margins in the route and trim stages, and the ECO stage's route retry;
+- the integration notes, specification sections 7 and 8.4, and the target
+  table above, taken from run 40's final database.
+
+Verdict: SIGNOFF PASS of run 41 (`make signoff` at d07c1c7, from a clean
+checkout with an empty build folder, 28 checks), and SIGNOFF PASS of
+`signoff run signoff/mcb.toml --release` on the same database (29 checks;
+not applicable: frozen, antenna, rebuilt, levels, faults). The project's
+checks, the clock report and the views check pass. `make review-runs`
+fails `workload_one_priority` alone, so `make signoff` ends with status 2.
+
+Open in 1.1, with their figures and causes from run 40:
+- Design review fault V2: one priority carries 250 cells and 750 copies
+  per 1,000 cycles and two carry 499 and 1,500, against 950 and 2,850,
+  because a list steps at most one pair in four cycles and its next pair
+  is known only from a descriptor read. Three modelled fixes reach at most
+  500 cells on one priority (models, section 2.5). It is the one row of
+  `signoff/pending`.
+- Margins: setup +9.29 ps at SS, hold +5.70 ps at FF, insertion 340.4 ps
+  against 350 ps.
+- The ECO stage's route ended with 21,854 violations after two stops on
+  pins without access point, and the trim stage's route cleared them.
+- The other items of the open list above: design review row V6, the order
+  of constraints and parasitics in the stages before the trim, the ECO's
+  reroute, the surviving mutant, and `rdN_priority` while `rdN_valid` is
+  low.
 
 ## Release 1.0
 
