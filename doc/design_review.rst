@@ -206,7 +206,7 @@ D12   Sign-off of run 32. The rtl check's optimizing    minor     The pointer ca
       unit for a state machine with the 64 grant bits             (``-nofsm``) and gives the same netlist byte for  run 34's placed
       as its inputs, and did not finish.                          byte. Cost: none.                                 netlist (passes, 465 s,
                                                                                                                     where it had not ended)
-D13   Fault V3. After output 0 is paused on every      serious   A grant of a half-0 cell whose half-1 cell was    ``pause_recovery``
+D13   Fault V3. After output 0 is paused on every       serious   A grant of a half-0 cell whose half-1 cell was    ``pause_recovery``
       priority for 20,000 cycles under full uniform               visible at the start of the read cycle steps      (``make review-runs``:
       multicast, reader 0 stands about 500 cells                  every reader that steps past the half-1 cell      989 cells and 2,935
       behind and steps at most one cell per request,              when none of its readers, paused or not, has its  copies per 1,000 cycles,
@@ -266,21 +266,25 @@ V1    D3. A list retries every four cycles and the      serious   Fixed by D10. 
       outputs 0 to 3 that avoids bank 1, about 600
       resolves in the review model (3 with the
       three-cycle loop of D1).
-V2    D3. A list steps at most once in four cycles,     serious   Open after three modelled fixes (Moccasin-MCB     ``workload_one_priority``
-      so uniform multicast on one, two or three                   Models, section 2.5). Two or four steps in        (fails: 250 and 499
-      priorities gives 250, 500 or 750 cells per                  flight reach 987 cells on two priorities but      cells per 1,000
-      1,000 cycles against the goal of 950. The                   500 on one, precedence with pair steps at most    cycles on one and two
-      requirements do not fix a priority mix.                     313, and the pair step of D13 leaves one          priorities, after D13
-                                                                  priority at 250. By reasoning, not modelled,      as before)
-                                                                  one list reaches the goal only if a word read
-                                                                  names the pair after next, so that four reads
-                                                                  of the list can be in flight. The half-0 next field, which the read
-                                                                  side never uses, could hold it, but every list
-                                                                  would then need two reserved pairs and each
-                                                                  reader four predicted steps per list with their
-                                                                  squash logic. That changes the write side, the
-                                                                  descriptor format and the read pipeline at
-                                                                  once, and was not built.
+V2    D3. A list steps at most once in four cycles,     serious   Open after five modelled fixes (Moccasin-MCB      ``workload_one_priority``
+      so uniform multicast on one, two or three                   Models, section 2.5). Steps in flight reach 987   (fails: 250 and 499
+      priorities gives 250, 500 or 750 cells per                  cells on two priorities but 500 on one,           cells per 1,000
+      1,000 cycles against the goal of 950. The                   precedence with pair steps at most 313, and the   cycles on one and two
+      requirements do not fix a priority mix.                     pair step of D13 leaves one priority at 250.      priorities, after D13
+                                                                  With the half-0 next field naming the pair after  as before)
+                                                                  next and two reserved pairs per list, a half-0
+                                                                  cell waits a cycle for the second pair after
+                                                                  every half-1 cell of its list, which holds one
+                                                                  priority to 667 cells and uniform multicast to
+                                                                  928. A third reserved pair gives 1,000 cells on
+                                                                  one priority and 982 under uniform multicast,
+                                                                  but 870 after the pause of V3. Four sub-lists
+                                                                  per priority, taken in turn, meet every limit
+                                                                  (1,000 cells and 3,000 copies on one priority,
+                                                                  987 cells after the pause), but hold 48 more
+                                                                  pairs and need about 3,700 flip-flops, three
+                                                                  times the room that the fixed outline leaves.
+                                                                  None was built.
 V3    D3 with S6 and D1. After output 0 is paused on    serious   Fixed by D13. The review proposed precedence for  ``pause_recovery``
       every priority for 20,000 cycles under full                 the reader whose head is the release pointer,     (failed with 915 cells
       uniform multicast, reader 0 stands about 500                and one descriptor read stepping both halves of   and 2,742 copies per
@@ -314,9 +318,9 @@ V5    C1 with D3. A PFC reset clears the port           serious   Fixed by D7. T
 
 The fixes proposed for V2 and V3 were later modelled in the cycle model
 before any RTL was written (Moccasin-MCB Models, section 2.5). Two steps of
-a list in flight meet the rate limits from two priorities up, but no
-modelled fix reaches 950 cells per 1,000 cycles on one priority, since the
-next pair of a list is known only from a descriptor read. For V3 the pair
+a list in flight meet the rate limits from two priorities up. Of the fixes
+modelled, only four sub-lists per priority reach 950 cells per 1,000 cycles
+on one priority and meet the other limits, as row V2 gives. For V3 the pair
 step as proposed here splits the readers of every grant and lowers uniform
 multicast to 817 cells, while a pair step taken only when no reader of the
 grant is destined for the second half meets the limits after the pause
@@ -569,19 +573,19 @@ listed below.
 ====  ==============================================================  ==============================================
 ID    Finding                                                         Outcome
 ====  ==============================================================  ==============================================
-L1    The protocol models of the specification, section 12, did not  The pipeline model was extended with the pair
+L1    The protocol models of the specification, section 12, did not   The pipeline model was extended with the pair
       cover the pair step and the pair release.                       step and the pair release (Moccasin-MCB
                                                                       Models, section 4)
-L2    Section 10.1 still bounded one priority at 250 cells and gave  Section 10.1 restated with the figures of the
-      the figures from before the change.                            RTL of D13
-L3    "The readers of one grant never part" is false when a          Section 4.3.1 now says that every reader of
-      destined reader gets no bus or is paused.                      the grant that steps lands on the same cell
-L4    Descriptor-only grants are left out of the bus order, yet      Section 4.3.1 states that every grant is
-      they take pair steps and pass the release check.               marked, descriptor-only ones too
-L5    The second release per grant was not sized.                    Section 4.5 gives the pair flag and the second
+L2    Section 10.1 still bounded one priority at 250 cells and gave   Section 10.1 restated with the figures of the
+      the figures from before the change.                             RTL of D13
+L3    "The readers of one grant never part" is false when a           Section 4.3.1 now says that every reader of
+      destined reader gets no bus or is paused.                       the grant that steps lands on the same cell
+L4    Descriptor-only grants are left out of the bus order, yet       Section 4.3.1 states that every grant is
+      they take pair steps and pass the release check.                marked, descriptor-only ones too
+L5    The second release per grant was not sized.                     Section 4.5 gives the pair flag and the second
                                                                       class, and a held count that can fall by up to
                                                                       eight in a cycle
-L6    Wording of the visibility edge and of the step per read.       Sections 4 and 4.3.1 reworded
-L7    The new resolve and release-check logic was not set against    Section 9 names the check registers in the
+L6    Wording of the visibility edge and of the step per read.        Sections 4 and 4.3.1 reworded
+L7    The new resolve and release-check logic was not set against     Section 9 names the check registers in the
       the budgets of section 9.                                       descriptor read budget
 ====  ==============================================================  ==============================================

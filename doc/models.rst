@@ -194,8 +194,9 @@ with options of the cycle model before any RTL work. The pair step per
 grant, the fix for V3, is now part of the Moccasin-MCB Specification,
 sections 4.3.1 and 4.5, and of the RTL, and it is the model's default
 (``--pair-step grant``). ``--pair-step none`` gives the read side before it.
-The fixes for V2, steps in flight and release-pointer precedence, are
-options that are off by default, and neither has been built.
+The fixes for V2 are options that are off by default, and none of them has
+been built. They are steps in flight, release-pointer precedence, the pair
+after next and sub-lists.
 
 With ``--in-flight N`` a reader may have up to N steps of one list in flight.
 The request for the next cell issues once its index is known. For a half-0
@@ -220,6 +221,32 @@ the release pointer of its list in the request cycle. The bank arbiter
 chooses among marked requests first, in its round-robin order, and among
 the others only when none is marked.
 
+With ``--pair-after-next`` each list keeps two reserved pairs, and the next
+field of a half-0 descriptor, which the read side otherwise never uses,
+names the pair after the next pair. The allocator still reserves at most one
+pair per cycle, for the lowest-numbered list that lacks one, and a half-0
+cell waits in admission while its list lacks its second reserved pair, as a
+half-1 cell waits for its first. A read of either half of pair P thus
+returns P + 2 in the half-0 field, and P + 1 in the half-1 field once that
+half is written. Each reader keeps up to two such next pairs per list, on
+the chain that starts at its head, and drops the others when its head
+moves, so that a pair that has left the list and been reserved again is
+never followed. With ``--in-flight N`` the predicted steps follow these
+pairs into P + 1 and P + 2 from the cycle after the resolve, through the
+step register, as a step does. The squash rules are those of the steps in
+flight above. ``--reserved-pairs 3`` gives each list a third reserved pair.
+
+With ``--sub-lists K`` (K = 2 or 4) each priority is split into K lists of
+the present format, and cell i of a priority goes to sub-list i mod K. Each
+sub-list has its own tail, open and reserved pair, visible tail and release
+pointer, and each reader has its own head in it. A reader takes the
+sub-lists of a priority strictly in turn, with at most one step of each in
+flight, so that its copies leave in the arrival order of the priority. When
+a step does not land, the later steps of that reader and priority are
+squashed, and no copy of a later cell is taken. A pair step moves the head
+of its sub-list a round ahead, and the reader then skips that sub-list once
+in its turn instead of squashing its later steps.
+
 The pair step lets one descriptor read step both halves of a pair. It
 applies when the half-1 cell was visible at the start of the read cycle of
 its half-0 cell, so that the word read returns its bitmap and next field.
@@ -234,63 +261,119 @@ releases the half-1 cell too, unless a head stands on it.
 ``--two-priorities`` adds uniform multicast on priorities 0 and 1, and
 ``--pause-seeds 3`` runs the long pause of section 2.3 with three seeds. The
 figures below come from ``python3 model/cycle_model.py --two-priorities
---pause-seeds 3`` with the options of each row. With every option, the
-cycle-model trace of section 3.4 (``--trace FILE --cycles 6000``) passes the
-trace checker, so copies stay complete, once per output and in list order.
+--pause-seeds 3`` with the options of each row. With the options of every
+row, the cycle-model trace of section 3.4 (``--trace FILE --cycles 6000``)
+passes the trace checker, so copies stay complete, once per output and in
+list order. The rows without the pair step add ``--pair-step none``, those of
+the pair after next add ``--pair-after-next --in-flight N``, those with three
+reserved pairs add ``--reserved-pairs 3`` to that, and the sub-list rows add
+``--sub-lists K``.
+
+The options that keep more pairs lower ``HELD_LIMIT`` by the same rule as the
+Moccasin-MCB Specification, section 5.2, to 1,024 / L less half the cells of
+the open and reserved pairs, rounded down to a multiple of 8. The trace of
+such an option begins with a write of ``HELD_LIMIT`` for each class, as a
+bench would set it, because the checker starts from the reset value.
 
 The table below gives the rates as cells and copies per 1,000 cycles, the
 lowest of three seeds. The first copy takes 9 cycles in every run.
 
-================================  ===============  =================  =================
-Read side                         One priority     Two priorities     Uniform multicast
-================================  ===============  =================  =================
-RTL, pair step per grant          250.0 / 750.0    500.0 / 1,500.0    993.3 / 2,898.0
-Before the pair step              250.0 / 750.0    500.0 / 1,500.0    993.3 / 2,898.0
-Pair step per reader              286.8 / 871.1    527.4 / 1,580.6    816.9 / 2,451.8
-2 in flight                       500.0 / 1,500.0  987.3 / 2,953.5    987.6 / 2,957.4
-4 in flight                       500.0 / 1,500.0  984.9 / 2,946.0    986.9 / 2,961.6
-2 in flight, no pair step         500.0 / 1,500.0  987.3 / 2,953.5    987.6 / 2,957.4
-4 in flight, no pair step         500.0 / 1,500.0  984.9 / 2,946.0    986.9 / 2,961.6
-Precedence                        250.0 / 750.0    500.0 / 1,500.0    993.3 / 2,898.0
-Precedence, no pair step          250.0 / 750.0    500.0 / 1,500.0    993.3 / 2,898.0
-Precedence, per reader            312.7 / 938.0    572.5 / 1,727.6    842.4 / 2,527.3
-2 in flight, precedence           500.0 / 1,500.0  987.3 / 2,953.5    987.6 / 2,957.4
-2 in flight, precedence, reader   500.0 / 1,500.0  981.8 / 2,922.9    923.7 / 2,712.1
-================================  ===============  =================  =================
+================================================  =================  =================  =================
+Read side                                         One priority       Two priorities     Uniform multicast
+================================================  =================  =================  =================
+RTL, pair step per grant                          250.0 / 750.0      500.0 / 1,500.0    993.3 / 2,898.0
+Before the pair step                              250.0 / 750.0      500.0 / 1,500.0    993.3 / 2,898.0
+Pair step per reader                              286.8 / 871.1      527.4 / 1,580.6    816.9 / 2,451.8
+2 in flight                                       500.0 / 1,500.0    987.3 / 2,953.5    987.6 / 2,957.4
+4 in flight                                       500.0 / 1,500.0    984.9 / 2,946.0    986.9 / 2,961.6
+2 in flight, no pair step                         500.0 / 1,500.0    987.3 / 2,953.5    987.6 / 2,957.4
+4 in flight, no pair step                         500.0 / 1,500.0    984.9 / 2,946.0    986.9 / 2,961.6
+Precedence                                        250.0 / 750.0      500.0 / 1,500.0    993.3 / 2,898.0
+Precedence, no pair step                          250.0 / 750.0      500.0 / 1,500.0    993.3 / 2,898.0
+Precedence, per reader                            312.7 / 938.0      572.5 / 1,727.6    842.4 / 2,527.3
+2 in flight, precedence                           500.0 / 1,500.0    987.3 / 2,953.5    987.6 / 2,957.4
+2 in flight, precedence, reader                   500.0 / 1,500.0    981.8 / 2,922.9    923.7 / 2,712.1
+Pair after next, 2 in flight                      563.9 / 1,500.0    798.8 / 2,396.4    929.5 / 2,787.9
+Pair after next, 3 in flight                      666.6 / 2,000.1    799.0 / 2,397.0    927.9 / 2,783.7
+Pair after next, 4 in flight                      666.6 / 2,000.1    799.0 / 2,397.0    928.2 / 2,784.6
+Pair after next, 2 in flight, no pair step        563.9 / 1,500.0    798.8 / 2,396.4    929.5 / 2,787.9
+Pair after next, 3 in flight, no pair step        666.6 / 2,000.1    799.0 / 2,397.0    927.9 / 2,783.7
+Pair after next, 4 in flight, no pair step        666.6 / 2,000.1    799.0 / 2,397.0    928.2 / 2,784.6
+Three reserved pairs, 4 in flight                 1,000.0 / 3,000.0  995.2 / 2,985.9    982.2 / 2,946.0
+Three reserved pairs, 4 in flight, no pair step   1,000.0 / 3,000.0  995.2 / 2,985.9    982.2 / 2,946.0
+2 sub-lists                                       500.0 / 1,500.0    999.0 / 2,975.4    993.8 / 2,961.6
+4 sub-lists                                       1,000.0 / 3,000.0  998.8 / 2,996.4    995.0 / 2,985.0
+2 sub-lists, no pair step                         500.0 / 1,500.0    999.0 / 2,975.4    993.8 / 2,961.6
+4 sub-lists, no pair step                         1,000.0 / 3,000.0  998.8 / 2,996.4    995.0 / 2,985.0
+================================================  =================  =================  =================
 
-No option reaches 950 cells on one priority, because the next pair is known
-only from a descriptor read. Two steps in flight reach the limits on two
-priorities, and four steps add nothing. Under uniform multicast they send
-59 more copies and write 5.7 fewer cells per 1,000 cycles. The readers then
-keep up with the input and read their banks more often, and the writes that
-wait behind those reads hold the input back slightly. The pair step under
-the rule ``reader`` splits the readers of every grant into those destined
-for the half-1 cell and the others. In a count on seed 1, grants then carry
-three readers on average in place of eight and the banks are read 1.87
-times per cycle in place of 0.97, and the writes that these reads block
-hold the input to 817 cells. Under the rule ``grant`` the readers of
-uniform multicast never take a pair step, and their rates do not change.
+Steps in flight and precedence reach at most 500 cells on one priority,
+because the next pair is known only from a descriptor read. Two steps in
+flight reach the limits on two priorities, and four steps add nothing. Under
+uniform multicast they send 59 more copies and write 5.7 fewer cells per
+1,000 cycles. The readers then keep up with the input and read their banks
+more often, and the writes that wait behind those reads hold the input back
+slightly. The pair step under the rule ``reader`` splits the readers of
+every grant into those destined for the half-1 cell and the others. In a
+count on seed 1, grants then carry three readers on average in place of
+eight and the banks are read 1.87 times per cycle in place of 0.97, and the
+writes that these reads block hold the input to 817 cells. Under the rule
+``grant`` the readers of uniform multicast never take a pair step, and their
+rates do not change.
+
+The pair after next does not meet the limits with two reserved pairs. After
+every half-1 cell its list lacks the second pair, and the allocator, which
+sees the lack only in the registered state, reserves the pair a cycle later.
+A half-0 cell that follows at once therefore waits a cycle, which holds one
+priority to two cells in three cycles at three or four steps in flight
+(666.6 cells). Under uniform multicast admission then stalls in 6.9% of
+cycles, against 1.1% with four steps in flight alone, and the block writes
+928 cells, 65 fewer than the read side of the RTL. With two steps in flight
+the readers take 500 cells of one priority, and the 563.9 cells written
+include a store that is still filling. A third reserved pair removes the
+wait. Four steps in flight then write 1,000 cells and send 3,000 copies on
+one priority, and meet the limits on two priorities and under uniform
+multicast, where they write 11 cells fewer than the read side of the RTL.
+
+Four sub-lists meet every rate limit without a new descriptor field,
+because a reader finds the next cell of a priority at the head of the next
+sub-list and never waits for a descriptor read to request it. They write
+1,000 cells and send 3,000 copies on one priority and 995.0 cells and
+2,985.0 copies under uniform multicast. Two sub-lists give 500 cells on one
+priority, as two steps in flight do, and meet the limits elsewhere.
 
 The next table gives the long pause of section 2.3 for the same read sides,
 as the lowest cells and copies per 1,000 cycles of three seeds in each
 window, and the highest held count at cycle 42,000.
 
-================================  ============  ===============  ===============  ===============  ====
-Read side                         Paused        Full load        80% load         Full load        Held
-================================  ============  ===============  ===============  ===============  ====
-RTL, pair step per grant          47.0 / 131.5  983.9 / 2,923.9  792.5 / 2,468.7  992.8 / 2,895.3  623
-Before the pair step              47.0 / 131.5  894.6 / 2,684.0  791.1 / 2,407.7  989.2 / 2,893.8  989
-Pair step per reader              49.0 / 130.7  809.0 / 2,443.3  774.1 / 2,328.0  813.4 / 2,440.0  132
-2 in flight                       49.5 / 132.4  950.2 / 2,848.2  789.0 / 2,410.0  987.3 / 2,957.7  973
-4 in flight                       49.6 / 132.3  938.7 / 2,816.7  791.1 / 2,411.3  986.7 / 2,958.9  975
-2 in flight, no pair step         49.5 / 132.4  905.0 / 2,715.2  792.9 / 2,414.7  987.5 / 2,954.1  990
-4 in flight, no pair step         49.6 / 132.3  910.7 / 2,729.7  791.4 / 2,413.4  987.7 / 2,959.5  988
-Precedence                        47.0 / 131.5  988.1 / 2,897.0  792.7 / 2,551.2  993.8 / 2,895.0  586
-Precedence, no pair step          47.0 / 131.5  977.0 / 2,815.3  792.7 / 2,645.4  991.8 / 2,896.2  931
-Precedence, per reader            49.2 / 131.6  834.2 / 2,519.6  781.6 / 2,348.0  847.2 / 2,536.7  26
-2 in flight, precedence           49.5 / 132.4  971.6 / 2,875.2  791.5 / 2,501.1  988.9 / 2,955.6  433
-2 in flight, precedence, reader   46.2 / 132.6  873.0 / 2,584.6  776.1 / 2,476.4  929.6 / 2,719.5  530
-================================  ============  ===============  ===============  ===============  ====
+================================================  ============  ===============  ===============  ===============  ====
+Read side                                         Paused        Full load        80% load         Full load        Held
+================================================  ============  ===============  ===============  ===============  ====
+RTL, pair step per grant                          47.0 / 131.5  983.9 / 2,923.9  792.5 / 2,468.7  992.8 / 2,895.3  623
+Before the pair step                              47.0 / 131.5  894.6 / 2,684.0  791.1 / 2,407.7  989.2 / 2,893.8  989
+Pair step per reader                              49.0 / 130.7  809.0 / 2,443.3  774.1 / 2,328.0  813.4 / 2,440.0  132
+2 in flight                                       49.5 / 132.4  950.2 / 2,848.2  789.0 / 2,410.0  987.3 / 2,957.7  973
+4 in flight                                       49.6 / 132.3  938.7 / 2,816.7  791.1 / 2,411.3  986.7 / 2,958.9  975
+2 in flight, no pair step                         49.5 / 132.4  905.0 / 2,715.2  792.9 / 2,414.7  987.5 / 2,954.1  990
+4 in flight, no pair step                         49.6 / 132.3  910.7 / 2,729.7  791.4 / 2,413.4  987.7 / 2,959.5  988
+Precedence                                        47.0 / 131.5  988.1 / 2,897.0  792.7 / 2,551.2  993.8 / 2,895.0  586
+Precedence, no pair step                          47.0 / 131.5  977.0 / 2,815.3  792.7 / 2,645.4  991.8 / 2,896.2  931
+Precedence, per reader                            49.2 / 131.6  834.2 / 2,519.6  781.6 / 2,348.0  847.2 / 2,536.7  26
+2 in flight, precedence                           49.5 / 132.4  971.6 / 2,875.2  791.5 / 2,501.1  988.9 / 2,955.6  433
+2 in flight, precedence, reader                   46.2 / 132.6  873.0 / 2,584.6  776.1 / 2,476.4  929.6 / 2,719.5  530
+Pair after next, 2 in flight                      49.2 / 129.2  913.2 / 2,754.4  772.3 / 2,325.4  928.5 / 2,784.3  204
+Pair after next, 3 in flight                      49.1 / 129.1  885.6 / 2,670.0  771.8 / 2,326.0  931.1 / 2,792.7  244
+Pair after next, 4 in flight                      49.2 / 129.5  853.7 / 2,574.0  772.8 / 2,329.4  931.0 / 2,791.8  350
+Pair after next, 2 in flight, no pair step        49.2 / 129.2  888.6 / 2,673.2  772.7 / 2,340.2  931.9 / 2,795.1  549
+Pair after next, 3 in flight, no pair step        49.1 / 129.1  881.6 / 2,655.5  772.6 / 2,333.8  930.5 / 2,790.0  422
+Pair after next, 4 in flight, no pair step        49.2 / 129.5  881.4 / 2,658.2  773.6 / 2,329.4  931.3 / 2,793.0  318
+Three reserved pairs, 4 in flight                 48.7 / 130.1  869.6 / 2,608.1  785.4 / 2,390.6  980.7 / 2,941.8  963
+Three reserved pairs, 4 in flight, no pair step   48.7 / 130.1  905.9 / 2,715.7  781.4 / 2,382.3  982.8 / 2,947.5  950
+2 sub-lists                                       48.1 / 129.8  986.0 / 2,962.3  789.7 / 2,393.5  993.3 / 2,962.2  495
+4 sub-lists                                       47.0 / 124.4  986.8 / 2,969.5  789.6 / 2,386.9  994.4 / 2,981.7  440
+2 sub-lists, no pair step                         48.1 / 129.8  919.2 / 2,757.1  791.9 / 2,413.4  994.2 / 2,964.6  963
+4 sub-lists, no pair step                         47.0 / 124.4  910.2 / 2,728.0  795.3 / 2,419.9  994.7 / 2,982.6  903
+================================================  ============  ===============  ===============  ===============  ====
 
 The ten read sides that this section gave before the pair step became the
 default give the same figures as then, so the pair release as section 4.5
@@ -307,6 +390,33 @@ pair step alone. Two steps fall 1.8 copies short of the limit in the first
 full-load window. Under the rule ``reader`` the pause run fails as under
 uniform multicast.
 
+No row of the pair after next meets the limits after the pause, and with the
+pair step it does worse than steps in flight alone. Predictions that reach
+two pairs ahead lose more requests at each pair step. In a count on seed 1,
+2,835 of the 23,936 grants of the first full-load window had every reader
+squashed, against 1,434 with four steps in flight alone. Such a grant still
+reads its cell bank and holds back the writes of that bank, so three
+reserved pairs write 869.6 cells in that window, and 905.9 without the pair
+step. Sub-lists squash nothing at a pair step, and two or four of them with
+the pair step meet the limits in every window. Without the pair step they
+fall to 919.2 and 910.2 cells after the pause, near the 894.6 of the read
+side before the pair step.
+
+The model stops with an error when no reader steps and no cell is written
+for 1,000 cycles while a reader that is not paused has a visible cell to
+read. The trace of ``--pair-after-next --in-flight 4 --pair-step reader``
+stops so at cycle 2,410. There the per-reader pair step had split two
+readers onto cells of one bank, and each asked for its head in one cycle and
+for its predicted step in the next, in opposite phase. Each predicted
+request was already squashed, because the head request before it had lost,
+yet the round-robin gave the bank to it in every cycle. Neither reader
+stepped, the bank was read in every cycle, and the writes waiting for it
+stopped the visibility FIFO. A squashed request still competes for its bank,
+so steps in flight alone can lock in the same way. The run of that trace
+with ``--in-flight 4 --pair-step reader`` stopped with the same error on
+four of eight seeds, though not on the seed that the trace uses. No run of
+the tables stopped.
+
 The model leaves out the timing and the hardware of the fixes for V2.
 Steps in flight need, per reader and list, a step count, the predicted cell
 and the next field taken from a half-0 read, about 1,500 flip-flops at
@@ -316,10 +426,51 @@ the step register ahead of the bus allocation, the path that row D3 of the
 Moccasin-MCB Design Review had to register. Precedence needs one more
 request bit per reader, set by a 10-bit compare of the chosen head with the
 release pointer of its list, and a precedence stage ahead of the
-round-robin choice of each bank arbiter. The pipeline model of section 4
-carries the pair step and the pair release. Steps in flight change which
-cells are read and released, so that model must be extended with them and
-run again before such RTL is written.
+round-robin choice of each bank arbiter.
+
+The pair after next needs, per reader and list, a step count, the last
+predicted cell, a squash count of 2 bits and two next pairs with their valid
+bits, 34 flip-flops at two or three steps in flight and 35 at four. Each
+reader carries a squash count with its step through the four pipeline
+stages, and each list a second reserved pair with its valid bit. The
+allocator finds a list that lacks a pair from the valid bits and needs no
+other state. The request logic compares the pair of the last predicted cell
+with the head's pair and with the first stored pair before it can choose the
+next cell, and the admission of a half-0 cell waits on the second valid bit.
+Sub-lists add 8(K - 1) lists, each with a tail slot, a reserved pair, a
+visible tail and a release pointer (40 flip-flops), and in each a head and
+an in-flight flag for every reader. Each reader and priority adds a turn
+pointer, K flags for the sub-lists that a pair step passed, and a squash
+count, which travels with the step as above. A counter of log2 K bits per
+priority picks the sub-list of the next cell, admission chooses among 8K
+tails, and the list field of the requests, grants and visibility FIFO widens
+by log2 K bits. The table below gives the flip-flops and cell area that each
+option adds, at about 0.32 µm² of ASAP7 cell area for each scan flip-flop
+with its logic, and the open and reserved pairs that the lists hold, with
+the ``HELD_LIMIT`` that follows at L = 2.
+
+=================================  ==========  ==========  =====  ==========
+Read side                          Flip-flops  Area (µm²)  Pairs  HELD_LIMIT
+=================================  ==========  ==========  =====  ==========
+RTL                                none        none        16     496
+Pair after next, 2 or 3 in flight  2,320       742         24     488
+Pair after next, 4 in flight       2,384       763         24     488
+Three reserved pairs, 4 in flight  2,464       788         32     480
+2 sub-lists                        1,452       465         32     480
+4 sub-lists                        3,736       1,196       64     448
+=================================  ==========  ==========  =====  ==========
+
+The outline is fixed, and the starting utilization must stay within 50 to
+54% of the core area of 42,042.7 µm² (Moccasin-MCB Specification, section
+8.1). At the present 53.1% that leaves about 378 µm², some 1,180 flip-flops
+at this rate, so no option fits. Four sub-lists, the only one that meets
+every limit, would start at 55.9%, and four steps with the pair after next
+at 54.9%. The rate is a lower bound, since the block at RTL freeze has
+about 0.97 µm² of standard cells per flip-flop. The pipeline model of
+section 4 carries the pair step and the pair release. Steps in flight, the
+pair after next and sub-lists change which cells are read and released, so
+that model must be extended with them and run again before such RTL is
+written.
 
 =====================================
 3 Reference Model and Trace Checker

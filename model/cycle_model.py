@@ -12,7 +12,7 @@ from itertools import combinations
 
 NUM_BANKS = 4
 NUM_WORDS = 128
-NUM_LISTS = 8
+NUM_PRIORITIES = 8
 NUM_READERS = 8
 NUM_BUSES = 4
 NUM_OWNERS = 64
@@ -20,7 +20,7 @@ VISIBILITY_DEPTH = 16
 VISIBILITY_POPS = 2
 
 # priority 7 is served first
-PRIORITY_ORDER = tuple(range(NUM_LISTS - 1, -1, -1))
+PRIORITY_ORDER = tuple(range(NUM_PRIORITIES - 1, -1, -1))
 
 MULTICAST_SETS = [sum(1 << r for r in s) for s in combinations(range(NUM_READERS), 3)]
 
@@ -28,12 +28,18 @@ CELLS_LIMIT = 950
 COPIES_LIMIT = 2850
 LATENCY_LIMIT = 11
 
+# HELD_LIMIT of class 0, one threshold block of four registers per class
+HELD_LIMIT_ADDRESS = 0x013
+
 # cycles from the resolve cycle to the read bus registers, the counters and
 # the pair allocator
 COPY_DELAY = 1
 CREDIT_DELAY = 3
 RELEASE_DELAY = 2
 PAIR_RETURN_DELAY = 3
+
+# cycles without a step or a cell write, while a reader that is not paused waits on a cell
+PROGRESS_LIMIT = 1000
 
 PAIR_STEP_RULES = {
     "grant": "per grant, when no reader of the grant is destined for the second half",
@@ -83,11 +89,26 @@ class Config:
     in_flight: int = 1
     release_precedence: bool = False
     pair_step: str = "grant"
+    pair_after_next: bool = False
+    reserved_pairs: int = 0
+    sub_lists: int = 1
     trace: object = None
 
     def __post_init__(self):
+        # every class at its held limit still leaves the open and reserved pairs of the lists
         if self.held_limit < 0:
-            self.held_limit = (1024 // self.classes - 16) // 8 * 8
+            self.held_limit = (1024 // self.classes - self.kept_cells() // 2) // 8 * 8
+
+    def lists(self):
+        return NUM_PRIORITIES * self.sub_lists
+
+    def reserve_depth(self):
+        if self.reserved_pairs:
+            return self.reserved_pairs
+        return 2 if self.pair_after_next else 1
+
+    def kept_cells(self):
+        return 2 * self.lists() * (1 + self.reserve_depth())
 
 
 class VisibilityEntry:
@@ -101,10 +122,11 @@ class VisibilityEntry:
 
 
 class Step:
-    __slots__ = ("cell", "squashed")
+    __slots__ = ("cell", "lst", "squashed")
 
-    def __init__(self, cell, squashed):
+    def __init__(self, cell, lst, squashed):
         self.cell = cell
+        self.lst = lst
         self.squashed = squashed
 
 
@@ -120,21 +142,25 @@ class CycleModel:
         self.cycle = 0
 
         # free pairs, one mask of 128 words per bank
+        lists = config.lists()
+        rows = lists // NUM_BANKS
         self.free_words = [(1 << NUM_WORDS) - 1 for _ in range(NUM_BANKS)]
-        self.tail = [0] * NUM_LISTS
-        self.reserved = [None] * NUM_LISTS
-        for p in range(NUM_LISTS):
-            bank = p % NUM_BANKS
-            open_pair = bank * NUM_WORDS + p // NUM_BANKS
-            reserved_pair = bank * NUM_WORDS + 2 + p // NUM_BANKS
-            self.free_words[bank] &= ~(1 << (open_pair % NUM_WORDS))
-            self.free_words[bank] &= ~(1 << (reserved_pair % NUM_WORDS))
-            self.tail[p] = pair_first_cell(open_pair)
-            self.reserved[p] = reserved_pair
+        self.tail = [0] * lists
+        self.reserved = [[] for _ in range(lists)]
+        for q in range(lists):
+            bank = q % NUM_BANKS
+            pairs = [bank * NUM_WORDS + slot * rows + q // NUM_BANKS
+                     for slot in range(1 + config.reserve_depth())]
+            for pair in pairs:
+                self.free_words[bank] &= ~(1 << (pair % NUM_WORDS))
+            self.tail[q] = pair_first_cell(pairs[0])
+            self.reserved[q] = pairs[1:]
         self.reservations = 0
+        self.arrivals = [0] * NUM_PRIORITIES
 
         # descriptor fields per cell
         self.next = [0] * 1024
+        self.after_next = [0] * 1024
         self.bitmap = [0] * 1024
         self.count = [0] * 1024
         self.owner = [0] * 1024
@@ -155,10 +181,13 @@ class CycleModel:
 
         # read pipeline
         self.head = [list(self.tail) for _ in range(NUM_READERS)]
-        self.steps = [[deque() for _ in range(NUM_LISTS)] for _ in range(NUM_READERS)]
-        self.epoch = [[0] * NUM_LISTS for _ in range(NUM_READERS)]
-        self.known_next = [[None] * NUM_LISTS for _ in range(NUM_READERS)]
-        self.blocked = [[False] * NUM_LISTS for _ in range(NUM_READERS)]
+        self.steps = [[deque() for _ in range(NUM_PRIORITIES)] for _ in range(NUM_READERS)]
+        self.epoch = [[0] * NUM_PRIORITIES for _ in range(NUM_READERS)]
+        self.known_next = [[None] * lists for _ in range(NUM_READERS)]
+        self.links = [[{} for _ in range(lists)] for _ in range(NUM_READERS)]
+        self.turn = [[0] * NUM_PRIORITIES for _ in range(NUM_READERS)]
+        self.passed = [[False] * lists for _ in range(NUM_READERS)]
+        self.blocked = [[False] * NUM_PRIORITIES for _ in range(NUM_READERS)]
         self.request = [None] * NUM_READERS
         self.grant = [None] * NUM_BANKS
         self.resolve = [None] * NUM_BANKS
@@ -169,7 +198,7 @@ class CycleModel:
 
         # accounting
         classes = config.classes
-        self.prio_class = [p % classes for p in range(NUM_LISTS)]
+        self.prio_class = [p % classes for p in range(NUM_PRIORITIES)]
         self.occupancy = [[0] * classes for _ in range(NUM_OWNERS)]
         self.held = [0] * classes
         self.held_over = [False] * classes
@@ -190,6 +219,7 @@ class CycleModel:
         self.latencies = []
         self.max_write_fill = [0] * NUM_BANKS
         self.admission_stalls = {}
+        self.progress_cycle = 0
 
     # -------------------------------------------------------------------------
     # Stimulus
@@ -214,7 +244,7 @@ class CycleModel:
             elif cfg.priority_count:
                 priority = self.rng.randrange(cfg.priority_count)
             else:
-                priority = self.rng.randrange(NUM_LISTS)
+                priority = self.rng.randrange(NUM_PRIORITIES)
             owner = self.rng.randrange(NUM_OWNERS)
             if not cfg.obey_xoff or not self.ingress_xoff[owner][self.prio_class[priority]]:
                 return (bitmap, priority, owner, self.cycle, self.rng.getrandbits(256))
@@ -226,9 +256,9 @@ class CycleModel:
 
     def step(self):
         cfg = self.cfg
-        pause = [[self.paused(r, p) for p in range(NUM_LISTS)] for r in range(NUM_READERS)]
+        pause = [[self.paused(r, p) for p in range(NUM_PRIORITIES)] for r in range(NUM_READERS)]
         if cfg.trace:
-            levels = sum(1 << (8 * r + p) for r in range(NUM_READERS) for p in range(NUM_LISTS) if pause[r][p])
+            levels = sum(1 << (8 * r + p) for r in range(NUM_READERS) for p in range(NUM_PRIORITIES) if pause[r][p])
             if self.cycle == 0 or levels != self.pause_levels:
                 cfg.trace.write(f"TRACE {self.cycle} PAUSE {levels:016x}\n")
             self.pause_levels = levels
@@ -240,7 +270,7 @@ class CycleModel:
         # requests, registered for the arbiter of the next cycle
         new_request = [None] * NUM_READERS
         for r in range(NUM_READERS):
-            candidates = [self.next_request(r, p) for p in range(NUM_LISTS)]
+            candidates = [self.next_request(r, p) for p in range(NUM_PRIORITIES)]
             choice = None
             for p in PRIORITY_ORDER:
                 if candidates[p] is not None and not pause[r][p]:
@@ -253,8 +283,8 @@ class CycleModel:
                         break
             if choice is not None:
                 p, desc_only = choice
-                cell = candidates[p]
-                new_request[r] = (r, cell, p, desc_only, cell == self.release[p], self.epoch[r][p])
+                cell, lst = candidates[p]
+                new_request[r] = (r, cell, lst, desc_only, cell == self.release[lst], self.epoch[r][p])
         requests = [[] for _ in range(NUM_BANKS)]
         for request in self.request:
             if request is not None:
@@ -293,9 +323,9 @@ class CycleModel:
 
         # pair reservation
         reserve_list = None
-        for p in range(NUM_LISTS):
-            if self.reserved[p] is None:
-                reserve_list = p
+        for q in range(cfg.lists()):
+            if len(self.reserved[q]) < cfg.reserve_depth():
+                reserve_list = q
                 break
         reserve_pair = None
         if reserve_list is not None:
@@ -311,7 +341,7 @@ class CycleModel:
         admitted = None
         if self.write_port:
             bitmap, priority, owner, accepted, data = self.write_port[0]
-            lst = priority
+            lst = priority * cfg.sub_lists + self.arrivals[priority] % cfg.sub_lists
             klass = self.prio_class[priority]
             cell = self.tail[lst]
             bank = cell_bank(cell)
@@ -332,7 +362,7 @@ class CycleModel:
                 self.write_port.popleft()
             elif occupancy >= cfg.limit:
                 reason = "limit"
-            elif (cell & 1) and self.reserved[lst] is None:
+            elif len(self.reserved[lst]) < self.pairs_needed(cell):
                 reason = "reserved pair"
             elif not room:
                 reason = "write registers"
@@ -340,11 +370,13 @@ class CycleModel:
                 reason = "visibility"
             else:
                 self.write_port.popleft()
+                self.arrivals[priority] += 1
                 if cell & 1:
-                    nxt = pair_first_cell(self.reserved[lst])
-                    self.reserved[lst] = None
+                    nxt = pair_first_cell(self.reserved[lst].pop(0))
                 else:
                     nxt = cell + 1
+                    if cfg.pair_after_next:
+                        self.after_next[cell] = pair_first_cell(self.reserved[lst][1])
                 self.tail[lst] = nxt
                 self.next[cell] = nxt
                 self.bitmap[cell] = bitmap
@@ -361,7 +393,7 @@ class CycleModel:
                 self.admission_stalls[reason] = self.admission_stalls.get(reason, 0) + 1
 
         if reserve_pair is not None:
-            self.reserved[reserve_list] = reserve_pair
+            self.reserved[reserve_list].append(reserve_pair)
             self.free_words[reserve_pair // NUM_WORDS] &= ~(1 << (reserve_pair % NUM_WORDS))
             self.reservations += 1
 
@@ -386,13 +418,14 @@ class CycleModel:
             if self.resolve[b] is None:
                 continue
             cell, lst, mask, desc_only = self.resolve[b]
+            priority = lst // cfg.sub_lists
             mask = self.live_mask(cell, lst, mask)
             bitmap = self.bitmap[cell]
             destined = mask & bitmap
             wanted = 0
             if not desc_only:
                 for r in range(NUM_READERS):
-                    if (destined >> r) & 1 and not pause[r][lst]:
+                    if (destined >> r) & 1 and not pause[r][priority]:
                         wanted |= 1 << r
             got = 0
             if not desc_only:
@@ -422,21 +455,31 @@ class CycleModel:
                 if not (destined >> r) & 1 or (got >> r) & 1:
                     if (skip >> r) & 1:
                         self.head[r][lst] = self.next[cell + 1]
-                        self.squash(r, lst)
+                        self.progress_cycle = self.cycle
                         paired[b] = True
+                        # a sub-list skips the turn of the passed half-1 cell, where one list squashes
+                        if cfg.sub_lists > 1:
+                            self.passed[r][lst] = True
+                        else:
+                            self.squash(r, priority)
                     else:
                         self.head[r][lst] = nxt
+                        self.progress_cycle = self.cycle
+                    if cfg.sub_lists > 1:
+                        self.move_turn(r, lst)
                 else:
-                    self.squash(r, lst)
-                    if pause[r][lst]:
-                        self.blocked[r][lst] = True
+                    self.squash(r, priority)
+                    if pause[r][priority]:
+                        self.blocked[r][priority] = True
+                if cfg.pair_after_next:
+                    self.learn(r, lst, cell, pair)
 
             sent = popcount(got)
             if sent and cfg.trace:
                 for r in range(NUM_READERS):
                     if (got >> r) & 1:
                         bus = sent_total + popcount(got & ((1 << r) - 1))
-                        cfg.trace.write(f"TRACE {self.cycle + COPY_DELAY} COPY {bus} {r} {lst} "
+                        cfg.trace.write(f"TRACE {self.cycle + COPY_DELAY} COPY {bus} {r} {priority} "
                                         f"{self.data[cell]:064x}\n")
             sent_total += sent
             if sent:
@@ -486,6 +529,7 @@ class CycleModel:
                     raise AssertionError(f"cycle {self.cycle}: bank {b} descriptor write register overrun")
                 self.desc_register[b] = self.write_registers[b].popleft()
                 self.cells_written += 1
+                self.progress_cycle = self.cycle
         if moves:
             bank = cell_bank(self.staging[0])
             self.write_registers[bank].append(self.staging[1])
@@ -530,7 +574,8 @@ class CycleModel:
         for request in self.request:
             if request is None:
                 continue
-            r, cell, p = request[:3]
+            r, cell, lst = request[:3]
+            p = lst // cfg.sub_lists
             grant = new_grant[cell_bank(cell)]
             if grant is None or grant[0] != cell:
                 step = self.steps[r][p].pop()
@@ -540,23 +585,30 @@ class CycleModel:
                     self.epoch[r][p] += 1
         for request in new_request:
             if request is not None:
-                r, cell, p, _, _, epoch = request
-                self.steps[r][p].append(Step(cell, epoch != self.epoch[r][p]))
+                r, cell, lst, _, _, epoch = request
+                p = lst // cfg.sub_lists
+                self.steps[r][p].append(Step(cell, lst, epoch != self.epoch[r][p]))
         self.resolve = self.grant
         self.resolve_pair = read_pair
         self.grant = new_grant
         self.request = new_request
 
         for r in range(NUM_READERS):
-            for p in range(NUM_LISTS):
+            for p in range(NUM_PRIORITIES):
                 if not pause[r][p]:
                     self.blocked[r][p] = False
 
         self.flag_credits = self.new_credits
         self.new_credits = []
+        if self.cycle - self.progress_cycle > PROGRESS_LIMIT:
+            if self.reader_waits(pause):
+                raise AssertionError(f"cycle {self.cycle}: no step and no cell write for {PROGRESS_LIMIT} cycles")
+            self.progress_cycle = self.cycle
         self.cycle += 1
 
     def next_request(self, r, p):
+        if self.cfg.sub_lists > 1:
+            return self.next_sub_list_request(r, p)
         steps = self.steps[r][p]
         if len(steps) >= self.cfg.in_flight:
             return None
@@ -568,19 +620,79 @@ class CycleModel:
             cell = self.head[r][p]
         elif not last & 1:
             cell = last + 1
+        elif self.cfg.pair_after_next:
+            cell = self.links[r][p].get(last)
+            if cell is None:
+                return None
         elif self.known_next[r][p] is not None and self.known_next[r][p][0] == last:
             cell = self.known_next[r][p][1]
         else:
             return None
-        return None if cell == self.visible_tail[p] else cell
+        return None if cell == self.visible_tail[p] else (cell, p)
+
+    def sub_list_order(self, r, p):
+        # a sub-list whose head a pair step moved a round ahead is skipped once
+        count = self.cfg.sub_lists
+        order = [(self.turn[r][p] + i) % count for i in range(count)]
+        return [s for s in order if not self.passed[r][p * count + s]]
+
+    def next_sub_list_request(self, r, p):
+        steps = self.steps[r][p]
+        live = sum(1 for step in steps if not step.squashed)
+        order = self.sub_list_order(r, p)
+        if live >= len(order):
+            return None
+        lst = p * self.cfg.sub_lists + order[live]
+        if any(step.lst == lst for step in steps):
+            return None
+        cell = self.head[r][lst]
+        return None if cell == self.visible_tail[lst] else (cell, lst)
+
+    def move_turn(self, r, lst):
+        count = self.cfg.sub_lists
+        p = lst // count
+        if self.turn[r][p] != lst % count:
+            raise AssertionError(f"cycle {self.cycle}: reader {r} steps sub-list {lst} out of turn")
+        turn = (lst % count + 1) % count
+        while self.passed[r][p * count + turn]:
+            self.passed[r][p * count + turn] = False
+            turn = (turn + 1) % count
+        self.turn[r][p] = turn
+
+    def learn(self, r, lst, cell, pair):
+        # The word read gives the next pair of its half-1 cell once that half is written, and
+        # the half-0 next field gives the pair after it. Links off the chain from the head are
+        # dropped, so that a pair that leaves the list and returns to it is never followed.
+        links = self.links[r][lst]
+        second = cell | 1
+        if cell & 1 or pair:
+            links[second] = self.next[second]
+        if second in links:
+            links[links[second] + 1] = self.after_next[cell & ~1]
+        kept = {}
+        key = self.head[r][lst] | 1
+        while key in links and len(kept) < 2:
+            kept[key] = links[key]
+            key = links[key] + 1
+        self.links[r][lst] = kept
+
+    def reader_waits(self, pause):
+        return any(self.head[r][q] != self.visible_tail[q] and not pause[r][q // self.cfg.sub_lists]
+                   for r in range(NUM_READERS) for q in range(self.cfg.lists()))
+
+    def pairs_needed(self, cell):
+        if cell & 1:
+            return 1
+        return 2 if self.cfg.pair_after_next else 0
 
     def live_mask(self, cell, lst, mask):
-        # Later steps of a list are squashed once an earlier one does not land as predicted,
+        # Later steps of a priority are squashed once an earlier one does not land as predicted,
         # and a squashed reader takes no copy and no step.
         live = mask
+        p = lst // self.cfg.sub_lists
         for r in range(NUM_READERS):
             if (mask >> r) & 1:
-                step = self.steps[r][lst].popleft()
+                step = self.steps[r][p].popleft()
                 if step.cell != cell:
                     raise AssertionError(f"cycle {self.cycle}: reader {r} resolves cell {cell} out of order")
                 if step.squashed:
@@ -589,10 +701,10 @@ class CycleModel:
                     raise AssertionError(f"cycle {self.cycle}: reader {r} steps from cell {cell} off its head")
         return live
 
-    def squash(self, r, lst):
-        for step in self.steps[r][lst]:
+    def squash(self, r, p):
+        for step in self.steps[r][p]:
             step.squashed = True
-        self.epoch[r][lst] += 1
+        self.epoch[r][p] += 1
 
     def writes_back(self, bank):
         # the cell bank is read, and the count written back, in the resolve cycle
@@ -698,6 +810,13 @@ def write_trace(trace, cycles, depth, admission, fixes):
                     pauses=[(cycles // 4, cycles // 2, 2, 0x20), (cycles // 3, cycles + 4000, 5, 0x01)],
                     **fixes)
     model = CycleModel(config)
+
+    # a held limit below the reset value is written first, as the bench would set it
+    if config.held_limit != Config(classes=config.classes).held_limit:
+        for klass in range(config.classes):
+            address = HELD_LIMIT_ADDRESS + 4 * klass
+            lines.write(f"TRACE 0 REG W {address:03x} {config.held_limit:08x}\n")
+
     model.run(cycles)
     config.load = 0.0
     model.run(4000)
@@ -744,11 +863,22 @@ def main():
     parser.add_argument("--pair-step", choices=sorted(PAIR_STEP_RULES), default="grant",
                         help="when one descriptor read steps both halves of a pair; none for the RTL"
                         " before the pair step")
+    parser.add_argument("--pair-after-next", action="store_true",
+                        help="two reserved pairs per list, the half-0 next field names the pair after next")
+    parser.add_argument("--reserved-pairs", type=int, choices=(1, 2, 3), default=0,
+                        help="reserved pairs per list, by default 1, or 2 with --pair-after-next")
+    parser.add_argument("--sub-lists", type=int, choices=(1, 2, 4), default=1,
+                        help="independent lists per priority, taken in turn with one step of each in flight")
     parser.add_argument("--two-priorities", action="store_true", help="add uniform multicast on priorities 0 and 1")
     parser.add_argument("--pause-seeds", type=int, default=1, help="seeds of the long-pause run")
     args = parser.parse_args()
+    if args.sub_lists > 1 and (args.in_flight > 1 or args.pair_after_next):
+        parser.error("--sub-lists sets the steps in flight itself")
+    if args.pair_after_next and args.reserved_pairs == 1:
+        parser.error("--pair-after-next needs two reserved pairs or more")
     fixes = {"in_flight": args.in_flight, "release_precedence": args.release_precedence,
-             "pair_step": args.pair_step}
+             "pair_step": args.pair_step, "pair_after_next": args.pair_after_next,
+             "reserved_pairs": args.reserved_pairs, "sub_lists": args.sub_lists}
     if args.trace:
         with open(args.trace, "w") as trace:
             write_trace(trace, args.cycles, args.write_depth, args.admission, fixes)
@@ -763,11 +893,21 @@ def main():
 
     print(f"write registers: depth {args.write_depth}, admission {args.admission}"
           f" ({ADMISSION_RULES[args.admission]})")
-    names = [f"{args.in_flight} steps in flight per list"]
+    if args.sub_lists > 1:
+        names = [f"{args.sub_lists} sub-lists per priority, one step of each in flight"]
+    else:
+        names = [f"{args.in_flight} steps in flight per list"]
+    if args.pair_after_next:
+        names.append("half-0 next field names the pair after next")
+    if args.reserved_pairs:
+        names.append(f"{args.reserved_pairs} reserved pairs per list")
     if args.release_precedence:
         names.append("release-pointer precedence")
     names.append(f"pair step {PAIR_STEP_RULES[args.pair_step]}")
     print("read side: " + ", ".join(names))
+    store = base()
+    if store.kept_cells() != Config().kept_cells():
+        print(f"store: {store.kept_cells() // 2} pairs open and reserved, held limit {store.held_limit} per class")
 
     # ------------------------------------------------------------------------
     # Sustained rate

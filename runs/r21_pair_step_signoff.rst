@@ -65,21 +65,21 @@ After the ECO route stopped, ``make signoff`` was started again at d07c1c7
 in the same folder; the stages before the ECO have unchanged inputs and
 kept their databases, and the ECO stage and every stage after it ran again.
 
-==================================  ======================  ======================
-Stage                               Run 38                  Run 40
-==================================  ======================  ======================
-Synthesized area (um2, with macros) 21,731                  21,731
-Starting utilization                54.2%                   53.1%
-Placement, setup                    +1.27 ps                -0.16 ps
-Tree and hold repair, setup / hold  -0.76 / -96.7 ps        +0.72 / +7.2 ps
-Route stage, setup after repair     -8.10 ps, overflow 0    -6.50 ps, overflow 0
-Detailed route, violations by pass  28,903 to 0 in six      27,288, 4,524, 3,844,
-                                                            193, 4, 0 (six passes)
-ECO stage, setup at its end         -57.21 ps               -22.49 ps
-ECO route, violations left          0                       21,854
-Trim route, violations by pass      (not recorded here)     8,030, 779, 458, 35, 4, 0
-Trim stage, setup / hold            +10.31 / +6.73 ps       +9.29 / +5.70 ps
-==================================  ======================  ======================
+=====================================  ======================  ======================
+Stage                                  Run 38                  Run 40
+=====================================  ======================  ======================
+Synthesized area (um2, with macros)    21,731                  21,731
+Starting utilization                   54.2%                   53.1%
+Placement, setup                       +1.27 ps                -0.16 ps
+Tree and hold repair, setup / hold     -0.76 / -96.7 ps        +0.72 / +7.2 ps
+Route stage, setup after repair        -8.10 ps, overflow 0    -6.50 ps, overflow 0
+Detailed route, violations by pass     28,903 to 0 in six      27,288, 4,524, 3,844,
+                                                               193, 4, 0 (six passes)
+ECO stage, setup at its end            -57.21 ps               -22.49 ps
+ECO route, violations left             0                       21,854
+Trim route, violations by pass         (not recorded here)     8,030, 779, 458, 35, 4, 0
+Trim stage, setup / hold               +10.31 / +6.73 ps       +9.29 / +5.70 ps
+=====================================  ======================  ======================
 
 The ECO route's retry ran twice: attempt 2 stopped in its third pass on
 ``u_cell_store.bank[2].entry[1].cell_wreg_data[118]/SE``, and attempt 3 ran

@@ -161,12 +161,16 @@ Closed at the commit of this README:
 Open:
 - Design review fault V2: a list steps once in four cycles, so one
   priority carries 250 cells per 1,000 cycles and two carry 499
-  (`workload_one_priority`, in `signoff/pending`). Three fixes were
-  modelled (two and four steps in flight, release-pointer precedence with
-  pair steps) and reach at most 500 cells on one priority (models, section
-  2.5; design review, row V2). The reasoning, not modelled, is that the
-  goal needs a descriptor read that names the pair after next and four
-  reads of a list in flight.
+  (`workload_one_priority`, in `signoff/pending`). Five fixes are modelled
+  in the cycle model (models, section 2.5; design review, row V2). Steps
+  in flight and release-pointer precedence reach at most 500 cells on one
+  priority. The pair after next in the half-0 next field reaches 667 with
+  two reserved pairs per list, and 1,000 with three, but then misses the
+  limits after the long pause (870 cells). Four sub-lists per priority,
+  taken in turn, meet every limit (1,000 cells and 3,000 copies on one
+  priority, 987 cells after the pause), but need about 3,700 flip-flops,
+  at least 1,200 um2, where the fixed outline leaves about 380 um2 below
+  the 54% band, so none was built.
 - The ECO stage's route did not converge on run 40: after two stops on pins
   without access point, its third attempt ended with 21,854 violations over
   the whole core, which the trim stage's route then cleared. Why the
