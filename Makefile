@@ -124,7 +124,7 @@ export ECO
 
 $(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/droute/mcb_routed.odb
 	@$(STAMP) $@ "ECO=$(ECO)" $(BUILD)/droute/mcb_routed.odb flow/corners.tcl \
-	    flow/eco.tcl flow/extract.tcl constraints/func.sdc
+	    flow/eco.tcl flow/eco_route.tcl flow/extract.tcl constraints/func.sdc
 
 $(BUILD)/trim/inputs.sha: FORCE | $(BUILD)/eco/mcb_eco.odb
 	@$(STAMP) $@ "" $(BUILD)/eco/mcb_eco.odb flow/corners.tcl \

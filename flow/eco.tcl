@@ -225,9 +225,13 @@ dict for {name names} [net_pins] {
 # The router of run 35's ECO stopped twice in its third pass on a register
 # pin that it found without an access point (DRT-1231,
 # u_accounting.occupancy[23][11]/D), on a net that the repair did not touch.
-# The nets of every cell within neighbour_reach of a changed cell lose their
-# wires too, so that the router sets their pin access afresh.
-set neighbour_reach [expr {2 * [$block getDbUnitsPerMicron]}]
+# The nets of every cell within 1 um of a changed cell lose their wires too,
+# so that the router sets their pin access afresh, as in the trim stage.
+# Nets of more than eight pins keep theirs: run 40 took up 20,710 nets within
+# 2 um, its route stopped twice on scan enable pins far from any change, and
+# the rerouted wires took setup from +0.06 ps back to -22.5 ps.
+set neighbour_reach [expr {1 * [$block getDbUnitsPerMicron]}]
+set neighbour_pins 8
 set bucket_size [expr {10 * [$block getDbUnitsPerMicron]}]
 set buckets [dict create]
 foreach inst [$block getInsts] {
@@ -256,6 +260,7 @@ foreach inst [$block getInsts] {
                 foreach iterm [$other getITerms] {
                     set net [$iterm getNet]
                     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} &&
+                        [llength [$net getITerms]] <= $neighbour_pins &&
                         ![dict exists $dirty [$net getName]]} {
                         dict set dirty [$net getName] $net
                         incr neighbours
@@ -289,68 +294,33 @@ global_connect
 # ------------------------------------------------------------------------------
 # Detailed route of the changed nets
 # ------------------------------------------------------------------------------
-# A pin that the router finds without an access point stops it (DRT-1231),
-# on nets that the ECO did not touch too: a net taken up whole for a pin
-# beside a change must reach its far pins again, and the wires left around a
-# far pin can close its access. Then the wires of every net on the cells
-# within 2 um of that pin are removed as well, and the route runs again, at
-# most three times. The error carries its code alone and the log file is not
-# yet written when it returns (run 40: "DRT-1231 without a pin in the log"),
-# so the router's messages are kept in a string.
-set_thread_count 12
-proc route_changed {} {
-    global build
-    detailed_route \
-        -droute_end_iter 30 \
-        -output_drc $build/eco/route_drc.rpt \
-        -drc_report_iter_step 1 \
-        -verbose 1
-}
+# Each attempt runs in a fresh session (eco_route.tcl). On run 40 the retries
+# after a stop on a pin without access point ran in the stopped route's
+# session, began from its violation count and ended at 21,854 violations that
+# 16 passes did not lower. An attempt that stops on DRT-1231 takes up the
+# wires around the pin, writes the database back and ends with status 3.
+write_db $build/eco/mcb_eco_unrouted.odb
+file delete $build/eco/mcb_eco.odb
 for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch route_changed message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
+    set status 0
+    if {[catch {exec env BUILD_DIR=$build openroad -no_init -exit \
+                    -log $build/eco/route_$attempt.log \
+                    $::env(FLOW_DIR)/eco_route.tcl > $build/eco/route_$attempt.out 2>@1} message options]} {
+        set code [dict get $options -errorcode]
+        if {[lindex $code 0] ne "CHILDSTATUS"} {
+            error "eco: route attempt $attempt: $message"
+        }
+        set status [lindex $code 2]
+    }
+    if {$status == 0 && [file exists $build/eco/mcb_eco.odb]} {
+        puts "eco: route attempt $attempt ended"
         break
     }
-    if {$attempt > 3 || ![string match *DRT-1231* $message]} {
-        error $message
+    if {$status != 3 || $attempt >= 4} {
+        error "eco: route attempt $attempt ended with status $status (log $build/eco/route_$attempt.log)"
     }
-    set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    set pins [lmap {line pin} $found {set pin}]
-    if {[llength $pins] == 0} {
-        error "eco: the route stopped on DRT-1231 and named no pin"
-    }
-    # The messages give the database's names, brackets escaped.
-    set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-    set cleared 0
-    foreach pin $pins {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} {
-            error "eco: DRT-1231 names $pin, whose cell is not in the database"
-        }
-        set box [$inst getBBox]
-        foreach other [$block getInsts] {
-            if {[[$other getMaster] getType] ne "CORE"} continue
-            set obox [$other getBBox]
-            if {[$obox xMax] < [$box xMin] - $reach || [$obox xMin] > [$box xMax] + $reach ||
-                [$obox yMax] < [$box yMin] - $reach || [$obox yMin] > [$box yMax] + $reach} continue
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                if {[$net getSigType] eq "CLOCK" && $other ne $inst} continue
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr cleared
-                }
-            }
-        }
-    }
-    puts "eco: route attempt $attempt stopped at [join $pins {, }] (DRT-1231); wires of $cleared more nets removed"
+    puts "eco: route attempt $attempt stopped on a pin without access point"
 }
-
-write_db $build/eco/mcb_eco.odb
 
 extract_and_report after $build/eco/mcb_eco.odb
 report_checks -path_delay max -group_path_count 20 -format end > $build/eco/setup_endpoints.rpt
