@@ -99,6 +99,8 @@ decided something are in this folder.
    40    eee3474    ECO, 21,854 left    -22.5       -0.12      -10.0   -          21,854  24,892        r21
    40    eee3474    trim, sign-off      +9.29       0.0        +5.7    -          0       24,896        r21
    41    eee3474    trim, sign-off      +9.29       0.0        +5.7    -          0       24,896        r21
+   42    eee3474    ECO                 -25.8       -0.16      -10.1   -          0       24,892        r22
+   42    eee3474    trim, sign-off      +10.60      0.0        +5.4    -          0       24,896        r22
    ====  =========  ==================  ==========  =========  ======  =========  ======  ============  =========
 
 The cell area of a synthesis run is the standard cells alone. The area at
@@ -218,3 +220,8 @@ Run 41 is ``make signoff`` at commit d07c1c7 from a clean checkout with an
 empty build folder. Its ECO and final databases are byte for byte those of
 run 40, and it gave SIGNOFF PASS with the same recorded figures (record
 r21).
+Run 42 is ``make signoff`` at e782451 (each ECO route attempt in a session
+of its own, fewer neighbour nets) in a copy of run 41's build folder, so
+that the ECO stage and every stage after it ran again. Its ECO row is the
+ECO's own timing at its end, after a route that ended with no violation.
+Its last row is sign-off's, which gave SIGNOFF PASS (record r22).

@@ -44,9 +44,14 @@ PASS  electrical   13 of 13 items passed (worst slew 0.3016 ns at SS)
 SIGNOFF PASS mcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-The flow and RTL files of `main` are those of run 40 (d07c1c7); the commits
-after it change documents, run records and pictures only. Every figure of
-this README is run 40's unless it names another run. Run 41, `make signoff` at d07c1c7
+The RTL of `main` is run 40's. Its flow is run 40's (d07c1c7) with one
+change since, the ECO stage of e782451 (record runs/r22): each ECO route
+attempt runs in a session of its own, and fewer neighbour nets are taken
+up. Run 42 checked it on run 41's databases up to the detailed route: the
+ECO route ended with no violation, and sign-off gave SIGNOFF PASS with
+setup +10.60 ps at SS and hold +5.45 ps at FF. Run 43, `make signoff` at
+e782451 from an empty build folder, is under way and not yet recorded here.
+Every figure of this README is run 40's unless it names another run. Run 41, `make signoff` at d07c1c7
 from a clean checkout with an empty build folder in one invocation, repeats
 run 40 byte for byte (its ECO and final databases are the same files) and
 gave SIGNOFF PASS with the same figures (record runs/r21). `signoff run
@@ -171,12 +176,12 @@ Open:
   priority, 987 cells after the pause), but need about 3,700 flip-flops,
   at least 1,200 um2, where the fixed outline leaves about 380 um2 below
   the 54% band, so none was built.
-- The ECO stage's route did not converge on run 40: after two stops on pins
-  without access point, its third attempt ended with 21,854 violations over
-  the whole core, which the trim stage's route then cleared. Why the
-  retried routes began with over twice the violations of the first is not
-  checked; each retry runs in the same session as the stopped route, and a
-  retry in a fresh session is the fix proposed in record r21, not built.
+- The ECO stage's route on run 40 ended with 21,854 violations, which the
+  trim stage's route cleared. Its retries ran in the stopped route's
+  session and carried its state. Since e782451 each attempt runs in a
+  session of its own, and on run 42 the ECO route ended with no violation
+  (record r22). Its first attempt still stops on the scan enable pin of
+  `u_cell_store.bank[1].entry[0].cell_wreg_desc[5]`, for a cause not found.
 - The register port still starts an access during a core reset, and a reset
   can cut the first done level to one core cycle (design review, row V6).
 - Margins are small: setup +9.29 ps at SS, hold +5.70 ps at FF, insertion
@@ -187,10 +192,11 @@ Open:
 - The tree stage sees placement estimates only; a late-branch repeater is
   added on the routed database by the trim stage when needed (record r19;
   none on run 40).
-- The ECO's route takes up every net within 2 um of a changed cell; that
-  reroute undoes part of its repair. Repair moves that buffer or clone are
-  off in the ECO, since the resizer crashed or stopped in them on this
-  database.
+- The ECO's route takes up the nets of at most eight pins within 1 um of a
+  changed cell (8,799 nets on run 42); the ECO's own reading after that
+  route undoes its repair (+0.06 ps before, -25.8 ps after, run 42).
+  Repair moves that buffer or clone are off in the ECO, since the resizer
+  crashed or stopped in them on this database.
 - One mutant survives: the bus-order start value after reset, which the
   specification leaves free, since any start gives the same order four
   cycles later (checks, section 13.5).
