@@ -156,21 +156,21 @@ Cell mix       107,677 cells, 24,115 hold buffers of 1,758.06 um2, 13.55 %
                of 12,970 um2 (FAIL, limit 10 %), SLVT 11.03 % of cells
 =============  ===========================================================
 
-The final database of run 40 (runs/r21), which passes sign-off with the
+The final database of run 43 (runs/r22), which passes sign-off with the
 pair step, gave the results below in ``make signoff``. On run 37, the
 release run of 1.0 (runs/r19), the same checks passed with 10,329 flops in
 chains of 636 or 637, hold buffers 6.08 % of area and SLVT 11.00 % of
 cells.
 
 =============  ===========================================================
-Check          Result on the final database of run 40
+Check          Result on the final database of run 43
 =============  ===========================================================
 Scan shift     18 chains, 10,405 flops, none outside a chain, chains 0 to
                15 of 641 flops, chain 16 of 64, chain 17 of 85, every bit
                as expected
 Reset          no control output unknown in 400 core cycles
 Cell mix       hold buffers 801.03 um2, 6.40 % of area (limit 10 %), SLVT
-               11.37 % of cells (limit 35 %)
+               11.36 % of cells (limit 35 %)
 Scan order     pass
 Scan mux       36 SDFH cells, 90 ICG cells, no failure
 =============  ===========================================================

@@ -807,17 +807,17 @@ entered in the table below.
 ==============  =========  ==================  ==================
 Group           Intended   Achieved at SS      Achieved at FF
 ==============  =========  ==================  ==================
-``sram_bank``   0 ps       +6.4 ps             +1.9 ps
-``desc_write``  +120 ps    +124.5 ps           +68.3 ps
-``accounting``  +120 ps    +119.9 ps           +69.6 ps
+``sram_bank``   0 ps       +6.1 ps             +1.6 ps
+``desc_write``  +120 ps    +124.6 ps           +68.4 ps
+``accounting``  +120 ps    +120.1 ps           +69.8 ps
 ==============  =========  ==================  ==================
 
 The achieved offsets are the mean arrival of each group less the mean of the
 registers outside the groups, from ``make clock_report`` on the parasitics
-that sign-off extracted from run 40's final database (runs/r21), which
+that sign-off extracted from run 43's final database (runs/r22), which
 passes sign-off (run 37, release 1.0: -1.0, +125.9 and +120.5 ps at SS).
-Within each group the arrivals spread from -35.6 to +52.8 ps
-(``sram_bank``) and from 100.2 to 145.3 ps (``accounting``) at SS. The
+Within each group the arrivals spread from -35.7 to +51.6 ps
+(``sram_bank``) and from 100.3 to 146.1 ps (``accounting``) at SS. The
 branches are built at the slow corner, so the fast-corner offsets are about
 60% of the slow ones.
 
@@ -877,7 +877,7 @@ loads' places are known. The pair step of design review row D13, an RTL
 change after freeze, added 2,020 synthesized cells (217 µm²): with the
 mapper's 6,540 buffers (about 500 µm²) the starting utilization of its
 netlist read 54.2% (run 38), over the band of 50 to 54% that the floorplan
-check holds; without them it reads 53.1% (run 40). The outline stands
+check holds; without them it reads 53.1% (run 43). The outline stands
 unchanged.
 
 ======================  ==================  ===========
@@ -1010,7 +1010,7 @@ Block                                120.3       171.8         42,043
 One feed point, mean                             12.3
 ===================================  ==========  ============  ==============
 
-Run 40 (runs/r21) carries 122.74 mW, 175.3 mA a net, and its feed points
+Run 43 (runs/r22) carries 122.75 mW, 175.4 mA a net, and its feed points
 supply 9.0 to 16.7 mA of ``VDD`` and 8.8 to 18.1 mA of ``VSS`` each
 (``make feed-currents``), with a drop of 1.85% and 1.58% (run 37, release
 1.0: 121.81 mW, 2.05% and 1.81%).
@@ -1019,20 +1019,21 @@ The macros draw 69% of the current on 29% of the area, and the four
 descriptor macros, which stand in one column across the middle of the core,
 draw 45 µA/µm², 25 times the mean of the standard cells.
 
-The sign-off run of run 40 gives 122.7 mW at TT on the workload. Its split by ``scripts/power_split.py`` is
-given below. The macros' part rests on their typical views and the assumed
-full-rate power of the limits file (9.0 mW a cell-store macro and 3.0 mW a
-descriptor macro), so it is an estimate.
+The sign-off run of run 43 gives 122.8 mW at TT on the workload. Its split
+by ``scripts/power_split.py`` is given below. The macros' part rests on
+their typical views and the assumed full-rate power of the limits file
+(9.0 mW a cell-store macro and 3.0 mW a descriptor macro), so it is an
+estimate.
 
 ===================  ==========  ==========  ==========  ==========
 Part                 Internal    Switching   Leakage     Total
                      (mW)        (mW)        (mW)        (mW)
 ===================  ==========  ==========  ==========  ==========
-Macros               82.32       1.23        1.031       84.58
+Macros               82.32       1.22        1.031       84.58
 Clock network        2.01        1.42        0.015       3.45
 Registers            10.39       0.62        0.030       11.04
-Other logic          13.30       10.14       0.242       23.69
-Block                108.02      13.40       1.318       122.74
+Other logic          13.31       10.14       0.242       23.69
+Block                108.03      13.41       1.318       122.75
 ===================  ==========  ==========  ==========  ==========
 
 8.4.2 Layer resistance

@@ -108,5 +108,15 @@ What this does not settle
   ``cell_wreg_desc[5]``. Its net, ``scan_en_chain7_11``, has 33 pins and so
   was not taken up as a neighbour net. Whether the repair changed that net,
   and why the pin loses its access point, was not found.
-- Run 42 reused run 41's databases up to the detailed route. Run 43 is
-  ``make signoff`` at e782451 from an empty build folder.
+
+Run 43
+======
+
+Run 43 is ``make signoff`` at e782451 from a clean checkout with an empty
+build folder, in one invocation. Its databases up to the detailed route are
+byte for byte run 40's (``cmp`` of the placed and routed databases), and its
+ECO and final databases are byte for byte run 42's. Sign-off gave
+**SIGNOFF PASS**, 28 checks, with the figures of run 42 above, and they are
+the figures of ``runs/signoff.csv``. The project's checks, the clock report,
+the feed currents and the views check pass, and ``make review-runs`` fails
+``workload_one_priority`` alone, so ``make signoff`` ends with status 2.

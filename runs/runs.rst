@@ -101,6 +101,7 @@ decided something are in this folder.
    41    eee3474    trim, sign-off      +9.29       0.0        +5.7    -          0       24,896        r21
    42    eee3474    ECO                 -25.8       -0.16      -10.1   -          0       24,892        r22
    42    eee3474    trim, sign-off      +10.60      0.0        +5.4    -          0       24,896        r22
+   43    eee3474    trim, sign-off      +10.60      0.0        +5.4    -          0       24,896        r22
    ====  =========  ==================  ==========  =========  ======  =========  ======  ============  =========
 
 The cell area of a synthesis run is the standard cells alone. The area at
@@ -225,3 +226,6 @@ of its own, fewer neighbour nets) in a copy of run 41's build folder, so
 that the ECO stage and every stage after it ran again. Its ECO row is the
 ECO's own timing at its end, after a route that ended with no violation.
 Its last row is sign-off's, which gave SIGNOFF PASS (record r22).
+Run 43 is ``make signoff`` at e782451 from a clean checkout with an empty
+build folder. Its ECO and final databases are byte for byte those of run
+42, and it gave SIGNOFF PASS with the same figures (record r22).

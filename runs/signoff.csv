@@ -14,11 +14,11 @@ mcb,core_area_um2,42042.7
 mcb,die_area_um2,43972.3
 mcb,excepted_endpoints,13244
 mcb,exceptions,19
-mcb,hold_slack_ns,0.005704
+mcb,hold_slack_ns,0.005447
 mcb,max_delays_ns,12.8235
 mcb,period_ns,0.94118
-mcb,power_mw,122.743
-mcb,setup_slack_ns,0.009291
+mcb,power_mw,122.752
+mcb,setup_slack_ns,0.010599
 mcb,synth_cells,76552
 mcb,timed_endpoints,47121
-mcb,wire_length_um,1.02187e+06
+mcb,wire_length_um,1.0224e+06

@@ -12,8 +12,8 @@ SRAM and accounting loops.
 
 ![Routed mcb, units coloured](doc/layout_routed.png)
 
-The picture is the final database of run 40 (`runs/runs.rst`, record
-runs/r21) after its detailed route, timing ECO and trim stage, drawn by
+The picture is the final database of run 43 (`runs/runs.rst`, record
+runs/r22) after its detailed route, timing ECO and trim stage, drawn by
 `scripts/layout_dump.tcl` and `scripts/layout_picture.py`. Macros are dark
 grey, accounting red, write port orange, cell writer yellow, cell write
 registers olive, readers blue, crossbar green and the register port violet.
@@ -21,7 +21,8 @@ The cell-store pairs stand against the west and east edges of the core,
 27 um below the north edge, each facing a pin channel of 16 um, and the
 descriptor banks abut the inner cell banks (specification section 8.2). All
 logic stands between the descriptor columns and in the bands above and below
-the pairs. `doc/layout_placed.png` is run 40's placement.
+the pairs. `doc/layout_placed.png` is run 40's placement, which run 43
+repeats byte for byte.
 
 ## Status
 
@@ -30,35 +31,32 @@ with row D13 of the design review added: the pair step of the read side and
 the pair release (specification sections 4.3.1 and 4.5), which close design
 review fault V3. It was built on branch `pair-step` and merged at 4616bc6.
 
-**Signed off.** Run 40 is `make signoff` in an empty build folder on the
-RTL of D13 (eee3474) with the flow of afd7935. Its ECO route stopped on a
-pin without access point; commit d07c1c7 mended the stage's retry, and the
-same `make signoff` was started again in the same folder, redoing the ECO
-stage and every stage after it (record runs/r21). It gave **SIGNOFF PASS**,
-28 checks, in `func` and `shift` at SS, TT and FF:
+**Signed off.** Run 43 is `make signoff` at e782451 from a clean checkout
+with an empty build folder, in one invocation (record runs/r22). It gave
+**SIGNOFF PASS**, 28 checks, in `func` and `shift` at SS, TT and FF:
 
 ```
-PASS  slack        42 of 42 items passed (setup +9.29 ps at SS, hold +5.70 ps at FF)
-PASS  clocks       22 of 22 items passed (port skew 31.1 ps at SS, 32.7 ps at FF)
-PASS  electrical   13 of 13 items passed (worst slew 0.3016 ns at SS)
+PASS  slack        42 of 42 items passed (setup +10.60 ps at SS, hold +5.45 ps at FF)
+PASS  clocks       22 of 22 items passed (port skew 31.3 ps at SS, 32.9 ps at FF)
+PASS  electrical   13 of 13 items passed (worst slew 0.3135 ns at SS)
 SIGNOFF PASS mcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-The RTL of `main` is run 40's. Its flow is run 40's (d07c1c7) with one
-change since, the ECO stage of e782451 (record runs/r22): each ECO route
-attempt runs in a session of its own, and fewer neighbour nets are taken
-up. Run 42 checked it on run 41's databases up to the detailed route: the
-ECO route ended with no violation, and sign-off gave SIGNOFF PASS with
-setup +10.60 ps at SS and hold +5.45 ps at FF. Run 43, `make signoff` at
-e782451 from an empty build folder, is under way and not yet recorded here.
-Every figure of this README is run 40's unless it names another run. Run 41, `make signoff` at d07c1c7
-from a clean checkout with an empty build folder in one invocation, repeats
-run 40 byte for byte (its ECO and final databases are the same files) and
-gave SIGNOFF PASS with the same figures (record runs/r21). `signoff run
-signoff/mcb.toml --release` on run 41's database gave SIGNOFF PASS, 29
-checks, and release 1.1 (tag `v1.1`) is this state (section Release 1.1).
+The flow and RTL files of `main` are those of run 43 (e782451); the commits
+after it change documents, run records, models and pictures only. Every
+figure of this README is run 43's unless it names another run. Run 43
+differs from run 40 (record runs/r21) in the ECO stage alone: each ECO
+route attempt runs in a session of its own and fewer neighbour nets are
+taken up, so the ECO route ends with no violation where run 40's left
+21,854. Its databases up to the detailed route are byte for byte run 40's,
+and its ECO and final databases are those of run 42, which checked the
+change on run 41's databases.
 
-What changed since release 1.0, and why (records runs/r20 and runs/r21):
+Release 1.1 (tag `v1.1`) is run 41, which repeats run 40 byte for byte, and
+`signoff run signoff/mcb.toml --release` on its database gave SIGNOFF PASS,
+29 checks (section Release 1.1). Run 43 has no release tag.
+
+What changed since release 1.0, and why (records runs/r20 to runs/r22):
 - RTL: row D13 (eee3474), reviewed from the requirements and the
   specification alone (design review, section 5). `pause_recovery` now
   passes with 989 cells and 2,935 copies per 1,000 cycles after a
@@ -74,20 +72,22 @@ What changed since release 1.0, and why (records runs/r20 and runs/r21):
   when a load is over 95% of the limit at SS. Run 38 had failed sign-off on
   slew at FF alone (0.3291 ns on 20 pins of two nets that read 309 ps at
   SS).
-- ECO stage: its retry after a pin without access point reads the router's
-  messages from a tee string, and clears the wires of every net on the
-  cells within 2 um of the pin.
+- ECO stage: its retry after a pin without access point clears the wires
+  of every net on the cells within 2 um of the pin (d07c1c7), and each
+  attempt runs in a session of its own (e782451). Neighbour nets are those
+  of at most eight pins within 1 um of a changed cell (8,799 nets taken up,
+  20,710 before).
 
-The project's checks in the same `make signoff` on run 40's database: `make
+The project's checks in the same `make signoff` on run 43's database: `make
 checks` passes (scan shift through 18 chains, four-state reset, hold
-buffers 6.40% of area, SLVT 11.37% of cells, scan order, scan mux), `make
+buffers 6.40% of area, SLVT 11.36% of cells, scan order, scan mux), `make
 clock_report` passes, the feed currents pass, and `make views check-views`
 builds the hand-off views from the final database and reads them back
 (pass). `make review-runs` passes five runs and fails `workload_one_priority`
 (fault V2), so `make signoff` ends with an error while V2 is open.
 `signoff/pending` keeps one row, that bench run, a project row.
 
-The function checks of run 40's sign-off, on the RTL of this commit:
+The function checks of run 43's sign-off, on the RTL of this commit:
 
 ```
 PASS  lock         2 of 2 items passed
@@ -111,7 +111,7 @@ fixed at freeze is a locked goal (`die_area_um2` at most 43,972.4 um2).
 | Core | 304.128 x 138.240 | 42,042.7 |
 
 The table gives each target against what was measured and the run that
-measured it. "Sign-off run" is run 40's sign-off, which gave SIGNOFF PASS.
+measured it. "Sign-off run" is run 43's sign-off, which gave SIGNOFF PASS.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -122,23 +122,23 @@ measured it. "Sign-off run" is run 40's sign-off, which gave SIGNOFF PASS.
 | Coverage, lines and branches | >= 90% | 100%, 100% | sign-off run |
 | Mutants, all and control | >= 85%, >= 70% | 29 of 30, 20 of 20; the survivor is listed below | sign-off run |
 | Fairness at the ports (interface specification, section 3.1) | last copy within 2(k - 1) cycles of the first | 6 cycles worst for k = 4, met | bench `test=fairness`, sign-off run |
-| Review fault runs (design review, sections 2 to 5) | pass | `bus_starvation`, `pause_recovery` (989 cells, 2,935 copies), `reset_pfc_paused`, `reset_core_reg_access` and `reset_core_reg_changing_fields` pass; `workload_one_priority` (250 and 499 cells per 1,000 cycles) fails | `make review-runs` in run 40 |
+| Review fault runs (design review, sections 2 to 5) | pass | `bus_starvation`, `pause_recovery` (989 cells, 2,935 copies), `reset_pfc_paused`, `reset_core_reg_access` and `reset_core_reg_changing_fields` pass; `workload_one_priority` (250 and 499 cells per 1,000 cycles) fails | `make review-runs` in run 43 |
 | Instances, planned about 74,000 synthesized and 93,000 after scan, tree and repair (specification section 11) | at most 96,000 | 76,552 synthesized; 95,843 standard cells in the final database | sign-off run; `make checks` |
-| Outline 2.2:1 at 52% starting utilization | 2.2, 52% | 53.1% starting (band 50 to 54%), 59% design utilization at global route and after the trim | run 40 |
-| Setup at placement, within 5% of the period | >= -47 ps | -0.16 ps | run 40 |
-| Global route overflow (the detailed route refuses any) | 0 | 0 | run 40 |
-| Setup on global-route parasitics after repair, entry to detailed route | within about 20 ps | -6.50 ps, TNS -0.02 ns, met | run 40 |
-| Detailed route violations | 0 | 0 after six passes (27,288 after the first); the ECO's route left 21,854, which the trim stage's route took to 0 in six passes | run 40, record r21 |
+| Outline 2.2:1 at 52% starting utilization | 2.2, 52% | 53.1% starting (band 50 to 54%), 59% design utilization at global route and after the trim | run 43 (as run 40) |
+| Setup at placement, within 5% of the period | >= -47 ps | -0.16 ps | run 43 (as run 40) |
+| Global route overflow (the detailed route refuses any) | 0 | 0 | run 43 (as run 40) |
+| Setup on global-route parasitics after repair, entry to detailed route | within about 20 ps | -6.50 ps, TNS -0.02 ns, met | run 43 (as run 40) |
+| Detailed route violations | 0 | 0 after six passes (27,288 after the first); the ECO's route 0 in its second attempt (11,863 after its first pass), the trim stage's route 0 in seven passes (run 40's ECO route left 21,854) | run 43, records r21 and r22 |
 | DRC, LVS, routing | pass | pass | sign-off run |
-| Setup, extracted, SS | >= 0 | +9.29 ps, met (after the ECO: -22.5 ps) | sign-off run |
-| Hold, extracted, every corner | >= 0 | +5.70 ps at FF, met in `func` and `shift` | sign-off run |
-| Core insertion delay / skew outside groups, SS | <= 350 / 80 ps | 340.4 / 64.8 ps on sign-off's parasitics, met | sign-off run with `make clock_report` |
-| Scheduled offsets within 20 ps of intent, SS | sram_bank 0, desc_write +120, accounting +120 | +6.4, +124.5, +119.9 ps on sign-off's parasitics, met (FF: +1.9, +68.3, +69.6 ps) | same |
-| Clock slew at TT, port-register skew | <= 60 ps, <= 47 ps | 31.7 ps; 31.1 ps at SS, 31.7 ps at TT, 32.7 ps at FF, met | sign-off run |
-| Slew and capacitance | <= 0.32 ns, <= 23.04 fF | met: 0.3016 ns at SS, 0.2785 ns at FF; 15.2 fF | sign-off run |
+| Setup, extracted, SS | >= 0 | +10.60 ps, met (the ECO's own reading: -25.8 ps) | sign-off run |
+| Hold, extracted, every corner | >= 0 | +5.45 ps at FF, met in `func` and `shift` | sign-off run |
+| Core insertion delay / skew outside groups, SS | <= 350 / 80 ps | 341.6 / 65.9 ps on sign-off's parasitics, met | sign-off run with `make clock_report` |
+| Scheduled offsets within 20 ps of intent, SS | sram_bank 0, desc_write +120, accounting +120 | +6.1, +124.6, +120.1 ps on sign-off's parasitics, met (FF: +1.6, +68.4, +69.8 ps) | same |
+| Clock slew at TT, port-register skew | <= 60 ps, <= 47 ps | 31.7 ps; 31.3 ps at SS, 31.9 ps at TT, 32.9 ps at FF, met | sign-off run |
+| Slew and capacitance | <= 0.32 ns, <= 23.04 fF | met: 0.3135 ns at SS, 0.2986 ns at FF; 15.8 fF | sign-off run |
 | Static IR drop per rail | <= 3% | 1.85% VDD, 1.58% VSS, met | sign-off run |
-| Hold buffers under 10% of cell area, SLVT at most 35% | < 10%, <= 35% | 6.40% of area, 11.37% of cells | `make checks` on run 40's final database |
-| Power on the workload, TT | figure | 122.7 mW: macros 84.6 (48.0 of it the full-rate power assumed for them), clock network 3.5, registers 11.0, other logic 23.7; internal 108.0, switching 13.4, leakage 1.3 (`scripts/power_split.py`); the macros' part is an estimate, since their views are typical only and their power is assumed | sign-off run |
+| Hold buffers under 10% of cell area, SLVT at most 35% | < 10%, <= 35% | 6.40% of area, 11.36% of cells | `make checks` on run 43's final database |
+| Power on the workload, TT | figure | 122.75 mW: macros 84.6 (48.0 of it the full-rate power assumed for them), clock network 3.5, registers 11.0, other logic 23.7; internal 108.0, switching 13.4, leakage 1.3 (`scripts/power_split.py`); the macros' part is an estimate, since their views are typical only and their power is assumed | sign-off run |
 
 ## What is closed and what is open
 
@@ -146,20 +146,20 @@ Closed at the commit of this README:
 - All units of the plan at full size, L = 2 lossless classes. The planned
   size is corrected to what L = 2 gives (specification section 11).
 - The bench, coverage, mutants (29 of 30, 20 of 20), `rtl`, `equiv` and
-  `crossings` pass in run 40 on the RTL of row D13.
+  `crossings` pass in run 43 on the RTL of row D13.
 - Review rows D3 to D13 have had an independent review from the
   requirements and the specification (design review, sections 2 to 5).
   Faults V1, V3, V4, V5 are closed, and the failing cases of V6 and V7 do
   not arise in the RTL (their bench runs pass).
-- Sign-off: SIGNOFF PASS on run 40, every check in `func` and `shift` at
+- Sign-off: SIGNOFF PASS on run 43, every check in `func` and `shift` at
   SS, TT and FF.
-- The clock report: insertion 340.4 ps and skew 64.8 ps outside the groups
+- The clock report: insertion 341.6 ps and skew 65.9 ps outside the groups
   at SS on sign-off's parasitics, and the scheduled offsets within 5 ps of
   intent.
 - The floorplan check passes at 53.1% starting utilization; `make ci`
   passes its floorplan check on this flow.
-- Global routing ends with no overflow; the detailed route and the trim
-  stage's route converge to no violation.
+- Global routing ends with no overflow; the detailed route, the ECO's
+  route and the trim stage's route converge to no violation.
 - The power grid passes sign-off at 1.85% and 1.58%.
 - Hand-off views of the signed-off database are built and read back.
 
@@ -176,25 +176,23 @@ Open:
   priority, 987 cells after the pause), but need about 3,700 flip-flops,
   at least 1,200 um2, where the fixed outline leaves about 380 um2 below
   the 54% band, so none was built.
-- The ECO stage's route on run 40 ended with 21,854 violations, which the
-  trim stage's route cleared. Its retries ran in the stopped route's
-  session and carried its state. Since e782451 each attempt runs in a
-  session of its own, and on run 42 the ECO route ended with no violation
-  (record r22). Its first attempt still stops on the scan enable pin of
-  `u_cell_store.bank[1].entry[0].cell_wreg_desc[5]`, for a cause not found.
+- The ECO route's first attempt still stops on a pin without access point,
+  the scan enable pin of `u_cell_store.bank[1].entry[0].cell_wreg_desc[5]`,
+  for a cause not found; the second attempt, in a fresh session, ends with
+  no violation (runs 42 and 43, record r22).
 - The register port still starts an access during a core reset, and a reset
   can cut the first done level to one core cycle (design review, row V6).
-- Margins are small: setup +9.29 ps at SS, hold +5.70 ps at FF, insertion
-  9.6 ps under its limit.
+- Margins are small: setup +10.60 ps at SS, hold +5.45 ps at FF, worst
+  slew 6.5 ps under its limit at SS, insertion 8.4 ps under its limit.
 - The stages before the trim stage read the SDC ahead of their parasitics
   and load both corners together, so their port budgets count from another
   register than sign-off's; the trim stage does neither (record r18).
 - The tree stage sees placement estimates only; a late-branch repeater is
   added on the routed database by the trim stage when needed (record r19;
-  none on run 40).
+  none on run 43).
 - The ECO's route takes up the nets of at most eight pins within 1 um of a
-  changed cell (8,799 nets on run 42); the ECO's own reading after that
-  route undoes its repair (+0.06 ps before, -25.8 ps after, run 42).
+  changed cell (8,799 nets on run 43); the ECO's own reading after that
+  route undoes its repair (+0.06 ps before, -25.8 ps after, run 43).
   Repair moves that buffer or clone are off in the ECO, since the resizer
   crashed or stopped in them on this database.
 - One mutant survives: the bus-order start value after reset, which the
@@ -216,7 +214,7 @@ What 1.1 contains, beyond release 1.0:
 - the flow of d07c1c7: the floorplan without the mapper's buffers, slew
   margins in the route and trim stages, and the ECO stage's route retry;
 - the integration notes, specification sections 7 and 8.4, and the target
-  table above, taken from run 40's final database.
+  table as they stood at the tag, taken from run 40's final database.
 
 Verdict: SIGNOFF PASS of run 41 (`make signoff` at d07c1c7, from a clean
 checkout with an empty build folder, 28 checks), and SIGNOFF PASS of
