@@ -106,8 +106,10 @@ What this does not settle
   stage added, which leaves 6.5 ps to the limit.
 - The first attempt still stopped on the scan enable pin of
   ``cell_wreg_desc[5]``. Its net, ``scan_en_chain7_11``, has 33 pins and so
-  was not taken up as a neighbour net. Whether the repair changed that net,
-  and why the pin loses its access point, was not found.
+  was not taken up as a neighbour net. A comparison of run 43's routed and
+  ECO databases shows that the net's pins are the same and that no cell on
+  it, and no cell within 2 um of the flip-flop, was added, resized or moved.
+  Why the pin loses its access point was not found.
 
 Run 43
 ======

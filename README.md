@@ -178,8 +178,9 @@ Open:
   the 54% band, so none was built.
 - The ECO route's first attempt still stops on a pin without access point,
   the scan enable pin of `u_cell_store.bank[1].entry[0].cell_wreg_desc[5]`,
-  for a cause not found; the second attempt, in a fresh session, ends with
-  no violation (runs 42 and 43, record r22).
+  although no cell on its net or near it changes, for a cause not found;
+  the second attempt, in a fresh session, ends with no violation (runs 42
+  and 43, record r22).
 - The register port still starts an access during a core reset, and a reset
   can cut the first done level to one core cycle (design review, row V6).
 - Margins are small: setup +10.60 ps at SS, hold +5.45 ps at FF, worst
