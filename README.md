@@ -156,8 +156,9 @@ Closed at the commit of this README:
 - The clock report: insertion 341.6 ps and skew 65.9 ps outside the groups
   at SS on sign-off's parasitics, and the scheduled offsets within 5 ps of
   intent.
-- The floorplan check passes at 53.1% starting utilization; `make ci`
-  passes its floorplan check on this flow.
+- The floorplan check passes at 53.1% starting utilization. `.ci/run` on
+  a clean clone of a8fe01d (this flow) with an empty home and build folder
+  ended with `ci: 2 passed, 0 failed`.
 - Global routing ends with no overflow; the detailed route, the ECO's
   route and the trim stage's route converge to no violation.
 - The power grid passes sign-off at 1.85% and 1.58%.
