@@ -122,3 +122,14 @@ ECO and final databases are byte for byte run 42's. Sign-off gave
 the figures of ``runs/signoff.csv``. The project's checks, the clock report,
 the feed currents and the views check pass, and ``make review-runs`` fails
 ``workload_one_priority`` alone, so ``make signoff`` ends with status 2.
+
+``signoff run signoff/mcb.toml --release -j 8`` on run 43's database, with
+its own output folder, gave the release verdict below::
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS mcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.2 (tag ``v1.2``) is this state.

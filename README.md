@@ -52,9 +52,10 @@ taken up, so the ECO route ends with no violation where run 40's left
 and its ECO and final databases are those of run 42, which checked the
 change on run 41's databases.
 
-Release 1.1 (tag `v1.1`) is run 41, which repeats run 40 byte for byte, and
-`signoff run signoff/mcb.toml --release` on its database gave SIGNOFF PASS,
-29 checks (section Release 1.1). Run 43 has no release tag.
+`signoff run signoff/mcb.toml --release` on run 43's database gave
+SIGNOFF PASS, 29 checks, and release 1.2 (tag `v1.2`) is this state
+(section Release 1.2). Release 1.1 (tag `v1.1`) is run 41, which repeats
+run 40 byte for byte.
 
 What changed since release 1.0, and why (records runs/r20 to runs/r22):
 - RTL: row D13 (eee3474), reviewed from the requirements and the
@@ -201,6 +202,42 @@ Open:
   specification leaves free, since any start gives the same order four
   cycles later (checks, section 13.5).
 - `rdN_priority` has no specified value while `rdN_valid` is low.
+
+## Release 1.2
+
+Tag `v1.2` (annotated) marks release 1.2 of `mcb`, on the commit that adds
+this section. Its figures are run 43's (record runs/r22), those of the
+Status section and the target table above. The RTL is that of release 1.1.
+
+What 1.2 contains, beyond release 1.1:
+- the ECO stage of e782451: each ECO route attempt runs in a session of its
+  own, and only nets of at most eight pins within 1 um of a changed cell are
+  taken up beside the changed ones, so the ECO route ends with no violation
+  (run 40's left 21,854);
+- the cycle model's fourth and fifth fixes for fault V2, the pair after next
+  and sub-lists per priority, with their figures and hardware estimate
+  (models, section 2.5; design review, row V2);
+- the integration notes, specification sections 7, 8.1 and 8.4, and checks
+  section 7, taken from run 43's final database.
+
+Verdict: SIGNOFF PASS of run 43 (`make signoff` at e782451, from a clean
+checkout with an empty build folder, 28 checks), and SIGNOFF PASS of
+`signoff run signoff/mcb.toml --release` on the same database (29 checks;
+not applicable: frozen, antenna, rebuilt, levels, faults). The project's
+checks, the clock report, the feed currents and the views check pass.
+`make review-runs` fails `workload_one_priority` alone, so `make signoff`
+ends with status 2. `.ci/run` passes on a clean clone of a8fe01d, whose
+flow and RTL are this release's.
+
+Open in 1.2, with their figures and causes from run 43: the items of the
+open list above. In short, design review fault V2 (250 cells per 1,000
+cycles on one priority; the one fix that meets every limit in the model,
+four sub-lists per priority, needs about three times the room that the
+fixed outline leaves), small margins (setup +10.60 ps, hold +5.45 ps,
+worst slew 6.5 ps under its limit), the ECO route's first stop on a pin
+without access point, design review row V6, the order of constraints and
+parasitics before the trim, the ECO's reroute, the surviving mutant, and
+`rdN_priority` while `rdN_valid` is low.
 
 ## Release 1.1
 
