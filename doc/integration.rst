@@ -211,9 +211,12 @@ Reset           Effect alone                            The level above
                 ``rdN_valid`` and ``pr_valid`` from     the rise. The ingress must expect 64
                 edge 4. PFC sampling goes on.           restating pause beats, owners 0 to 63,
                                                         and the egress every stored cell lost.
-                                                        A register access in progress completes
-                                                        after the reset, and a write may be
-                                                        performed twice.
+                                                        The host repeats a write acknowledged
+                                                        at register edge 3 or earlier after the
+                                                        fall, because the reset may have undone
+                                                        it. A later acknowledge follows an
+                                                        access performed after the reset, and a
+                                                        write may be performed twice.
 ``rst_pfc_n``   The pause port register and its valid   May stop ``clk_pfc``, because the
                 flag clear. Every pause level is taken  assertion is asynchronous. No copy is
                 as high, so no copy is sent. Cells are  loaded from core edge 4 after the fall

@@ -294,14 +294,18 @@ Port              During a reset of its own domain               During a reset 
                   cell.
 ``pr_valid``      low after core edge 4 after the fall until     unchanged
                   the reset ends, then the restating beats of
-                  section 4.
+                  section 4, the first loaded at core edge 4
+                  after the rise.
 ``pfc_pause``     levels sampled before a PFC reset are never    unchanged
                   used after it
-``reg_ack``       low after register edge 2 after ``rst_reg_n``  during a core reset an access waits for the
-                  falls, until an access completes after the     core and completes after the reset, and a
-                  reset. No access starts before register edge   write may be performed twice
-                  4 after the rise, and a request still high
-                  then is served.
+``reg_ack``       low after register edge 2 after ``rst_reg_n``  during a core reset an access acknowledged at
+                  falls, until an access completes after the     register edge 3 or earlier after
+                  reset. No access starts before register edge   ``rst_core_n`` falls may have been performed
+                  4 after the rise, and a request still high     before the reset and undone by it, so the
+                  then is served.                                host repeats such a write. A later
+                                                                 acknowledge follows an access performed
+                                                                 after the reset, and a write may be
+                                                                 performed twice.
 ================  =============================================  =============================================
 
 A core reset returns every register to its reset value. A register reset
@@ -373,5 +377,5 @@ cell                                   the steps of that cycle. The half-1 cell 
                                        held counts in one cycle.
 Copies for one output and priority     They leave in transfer order.
 Copies across outputs or priorities    The order is free, except that each output takes its highest
-                                       eligible priority first.
+                                       eligible priority (7 highest) first.
 =====================================  =====================================================================

@@ -265,10 +265,11 @@ visible at edge 4.
 ============
 
 A reader requests the head of its highest-priority list that is not empty,
-not in flight and not paused for it. If there is none, it requests the head
-of its highest-priority list that is not empty, not in flight, paused and not
-blocked, as a descriptor-only request. A paused reader thereby steps past
-cells that are not addressed to it, and its pause stops only its own copies.
+not in flight and not paused for it. Priority 7 is the highest. If there is
+none, it requests the head of its highest-priority list that is not empty,
+not in flight, paused and not blocked, as a descriptor-only request. A paused
+reader thereby steps past cells that are not addressed to it, and its pause
+stops only its own copies.
 The choice is registered at the end of the request cycle with the cell, the
 list and the descriptor-only mark, and the arbiter works on it in the next
 cycle. A list is empty for a reader when its current head equals
@@ -376,8 +377,9 @@ least one copy was sent, the owner and class stored in the descriptor are
 credited. The credit is decided in the copy cycle, from the count just
 written back, which the bypass register holds, and from the allocation
 registers, which show whether the bank sent a copy. It is registered at the
-end of that cycle (``credit_*`` two cycles after the resolve) and reaches the
-occupancy counter at the following edge.
+end of that cycle (``credit_*`` two cycles after the resolve), registered
+again in decoded form in the accounting, and reaches the occupancy counter at
+the edge after that.
 
 The write clock of a descriptor bank is later than its read clock, so a read
 at edge R+2 can reach the word before the write-back of that edge lands. A
@@ -419,7 +421,9 @@ of its own grant, as any other cell. Without the pair release a half-1 cell
 that every reader passed by pair steps would never be granted again, and
 would never leave its list.
 
-A paused output holds every cell of that priority behind its head, so such
+How soon a cell is released after its last copy is free, because the
+release waits for the slowest reader of its list to step past the cell. A
+paused output holds every cell of that priority behind its head, so such
 cells stay in the store even when all their copies have gone. They are no
 longer charged to their owners, but they stay in the held count of their
 class until released.
@@ -614,9 +618,13 @@ Behaviour). The effect of each reset is given below.
 ==============  ============================================  ============================================
 Reset           Its own domain                                The other domains
 ==============  ============================================  ============================================
-``rst_core_n``  every stored cell, copy, list, counter,       PFC sampling goes on. An access of the
-                threshold and statistic returns to its reset  register port in progress completes after
-                value, and every change flag is set.          the reset and may be performed again.
+``rst_core_n``  every stored cell, copy, list, counter,       PFC sampling goes on. A register access
+                threshold and statistic returns to its reset  acknowledged in the first register cycles
+                value, and every change flag is set.          of the reset may have been performed before
+                                                              it and undone by it, so the host repeats
+                                                              such a write. A later acknowledge follows
+                                                              an access performed after the reset, and a
+                                                              write may be performed twice.
 ``rst_pfc_n``   the pause port register is set to all ones    every pause level is taken as high, so no
                 (every level paused) and the valid flag is    copy is sent. Cells are still accepted and
                 cleared. Levels sampled before the reset are  charged, and the held limits bound them.

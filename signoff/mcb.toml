@@ -150,7 +150,7 @@ load_ff = 4
 # Power
 # ------------------------------------------------------------------------------
 # The block is fed where the straps of the level above cross its M9 pins,
-# taken as every fourth M9 strap of each net in two rows, 43.2 um by 71.3 um
+# taken as every sixth M9 strap of each net in two rows, 43.2 um by 71.3 um
 # apart.
 [power]
 sources.VDD = [
