@@ -109,6 +109,7 @@ module mcb_reg_port (
   logic access_pending;
   logic access_served;
   logic access_reading;
+  logic response_shown;
 
   /* verilator lint_off PINCONNECTEMPTY */
   mcb_reset_sync u_reg_reset_core (
@@ -150,11 +151,20 @@ module mcb_reg_port (
   assign access_addr  = request_addr;
   assign access_wdata = request_wdata;
 
-  // The read data arrive one cycle after the access, from the pipeline
-  // registers of the read multiplexer. No reset here, because a core reset
-  // must not disturb read data that the register side may be sampling.
+  // A core reset can cut a done level that the register side has already
+  // sampled, and the access then starts again after the reset. The response
+  // keeps the data of the first done level until the request falls, because
+  // the register side may be loading it. Neither register has a reset, since
+  // the core reset must not disturb them, and the shown flag clears with the
+  // request.
   always_ff @(posedge clk_core) begin
-    if (access_reading) begin
+    response_shown <= request_seen & (response_shown | done_level);
+  end
+
+  // The read data arrive one cycle after the access, from the pipeline
+  // registers of the read multiplexer.
+  always_ff @(posedge clk_core) begin
+    if (access_reading && !response_shown) begin
       response_data <= access_we ? '0 : access_rdata;
     end
   end
