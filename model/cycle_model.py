@@ -16,6 +16,8 @@ NUM_PRIORITIES = 8
 NUM_READERS = 8
 NUM_BUSES = 4
 NUM_OWNERS = 64
+# cells that a class can take past its held limit while its 64 beats go out
+HELD_OVERSHOOT = 72
 VISIBILITY_DEPTH = 16
 VISIBILITY_POPS = 2
 
@@ -77,7 +79,7 @@ class Config:
     classes: int = 2
     xoff: int = 48
     xon: int = 32
-    limit: int = 64
+    limit: int = 80
     held_limit: int = -1
     obey_xoff: bool = False
     single_priority: int = -1
@@ -95,9 +97,10 @@ class Config:
     trace: object = None
 
     def __post_init__(self):
-        # every class at its held limit still leaves the open and reserved pairs of the lists
+        # every class at its held limit, and past it by the cells taken while its beats go
+        # out, still leaves the cells that the lists keep outside the held counts
         if self.held_limit < 0:
-            self.held_limit = (1024 // self.classes - self.kept_cells() // 2) // 8 * 8
+            self.held_limit = ((1024 - self.kept_cells()) // self.classes - HELD_OVERSHOOT) // 8 * 8
 
     def lists(self):
         return NUM_PRIORITIES * self.sub_lists
@@ -108,7 +111,8 @@ class Config:
         return 2 if self.pair_after_next else 1
 
     def kept_cells(self):
-        return 2 * self.lists() * (1 + self.reserve_depth())
+        # open and reserved pairs, and the half-0 slot of the pair at the release point
+        return self.lists() * (2 * (1 + self.reserve_depth()) + 1)
 
 
 class VisibilityEntry:
@@ -907,7 +911,7 @@ def main():
     print("read side: " + ", ".join(names))
     store = base()
     if store.kept_cells() != Config().kept_cells():
-        print(f"store: {store.kept_cells() // 2} pairs open and reserved, held limit {store.held_limit} per class")
+        print(f"store: {store.kept_cells()} cells kept outside the held counts, held limit {store.held_limit} per class")
 
     # ------------------------------------------------------------------------
     # Sustained rate

@@ -43,7 +43,7 @@ STATISTICS = {
 
 
 def default_held_limit(classes):
-    return (1024 // classes - 16) // 8 * 8
+    return ((1024 - 40) // classes - 72) // 8 * 8
 
 
 def decode_header(header):
@@ -89,7 +89,7 @@ class BufferModel:
         self.thresholds = {
             "xoff": [48] * classes,
             "xon": [32] * classes,
-            "limit": [64] * classes,
+            "limit": [80] * classes,
             "held_limit": [default_held_limit(classes)] * classes,
         }
         self.occupancy = [[0] * classes for _ in range(NUM_OWNERS)]
