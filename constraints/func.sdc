@@ -18,11 +18,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     # Scheduled clock groups. Before the tree exists their offsets are ideal
     # latencies on the sinks, so that placement sees the paths that the
     # offsets relieve. The tree builder ignores these, and the offsets are
-    # built as delays on each group's branch after the tree.
-    set sram_bank [concat \
-        [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_256x256"] -filter "name == clk"] \
-        [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] -filter "name == rclk"] \
-        [get_pins u_cell_store.*cell_wreg*/CLK]]
+    # built as delays on each group's branch after the tree. The cell-store
+    # clocks, the descriptor read clocks and the cell write registers form no
+    # group: they stand at nominal arrival and count with every other sink.
     set desc_write [concat \
         [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] -filter "name == wclk"] \
         [get_pins u_desc_store.*desc_wreg*/CLK] \
@@ -31,11 +29,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         [get_pins u_accounting.*occupancy*/CLK] \
         [get_pins u_accounting.*at_limit*/CLK]]
 
-    # The grant is registered ahead of the macros, so a late bank clock only
-    # delays the read data into the resolve cycle. At trial placement the
-    # intended +60 ps cost 70 ns of total negative slack and relieved no path,
-    # so the group is held at nominal arrival.
-    set_clock_latency 0   $sram_bank
     # The copy-count loop gains the difference to the read clock.
     set_clock_latency 120 $desc_write
     # Credits into the counters and limit flags were 145 ps short at +80 ps

@@ -424,12 +424,13 @@ detailed_placement -max_displacement {40 60}
 # end with its latest register outside the groups within branch_margin of the
 # latest of all. A branch that clocks cell-store write registers alone is
 # brought to the mean arrival of the registers outside the groups instead,
-# which is where group sram_bank must stand. The group stage then balances
-# single leaves.
+# since those registers stand at the nominal arrival with no group of their
+# own. The group stage then balances single leaves.
 set branch_margin 20.0
 set balance_cell  BUFx16f_ASAP7_75t_SL
 set stage_guess   16.0
-# Register names of the scheduled groups, as the SDC defines them
+# Register names of the scheduled groups, and the cell-store write registers,
+# which are balanced apart
 set group_patterns {u_cell_store.*cell_wreg* u_desc_store.*desc_wreg* u_desc_store.*bypass*
                     u_accounting.*occupancy* u_accounting.*at_limit*}
 
@@ -471,7 +472,7 @@ proc nominal_mean {} {
     return [mean $everything]
 }
 
-# Registers of each branch, outside the groups and in sram_bank
+# Registers of each branch, outside the groups and cell-store write registers
 set nominal_pins [dict create]
 set bank_pins    [dict create]
 foreach load [[$block findNet $root_net] getITerms] {

@@ -20,7 +20,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 # Macro clock pins left off the tree
 # ------------------------------------------------------------------------------
-set macro_group {clk sram_bank rclk sram_bank wclk desc_write}
+set macro_group {clk bank_sinks rclk bank_sinks wclk desc_write}
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     switch [[$inst getMaster] getName] {
@@ -61,11 +61,11 @@ proc mean_arrival {pins} {
 }
 
 set group_patterns {
-    sram_bank  {u_cell_store.*cell_wreg*/CLK}
+    bank_sinks {u_cell_store.*cell_wreg*/CLK}
     desc_write {u_desc_store.*desc_wreg*/CLK u_desc_store.*bypass*/CLK}
     accounting {u_accounting.*occupancy*/CLK u_accounting.*at_limit*/CLK}
 }
-set group_offset {sram_bank 0 desc_write 120 accounting 120}
+set group_offset {bank_sinks 0 desc_write 120 accounting 120}
 
 set grouped {}
 dict for {group patterns} $group_patterns {
@@ -186,7 +186,7 @@ foreach entry $macro_clock_pins {
     foreach sta_pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "name == $pin"] {
         if {[sta::sta_to_db_inst [get_cells -of_objects $sta_pin]] eq $inst} {
             dict lappend group_pins [dict get $macro_group $pin] [get_full_name $sta_pin]
-            if {[dict get $macro_group $pin] eq "sram_bank"} {
+            if {[dict get $macro_group $pin] eq "bank_sinks"} {
                 lappend nominal_heads [list macro_clkbuf_$index [get_full_name $sta_pin]]
             }
             if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
@@ -286,8 +286,10 @@ foreach entry $balance_heads {
 puts [format "latest register outside the groups %.1f ps; %d early leaves brought to %.1f ps; nominal arrival taken as %.1f ps" \
     $latest [llength $balance_heads] $desired $nominal]
 
-# A group at the nominal arrival gets branches only on its register leaves
-# that arrive more than 15 ps early; its macro pins are taken below.
+# The bank sinks (cell-store write registers and the cell-store and
+# descriptor read clocks) are no scheduled group but stand at the nominal
+# arrival, so they get branches only on register leaves that arrive more
+# than 15 ps early. Their macro pins are taken below.
 dict for {group offset} $group_offset {
     dict for {net pins} [branch_loads [dict get $group_pins $group]] {
         if {$offset == 0 && ([string match macro_clk_* $net] ||
@@ -300,11 +302,11 @@ dict for {group offset} $group_offset {
         incr branch
     }
 }
-# The macro pins of group sram_bank are branches of their own with its
-# offset of zero, so that each is brought to the nominal arrival.
+# Each macro pin of the bank sinks is a branch of its own, brought to the
+# nominal arrival.
 foreach head $nominal_heads {
     lassign $head name pin
-    dict set branches $name [list sram_bank 0 [list $pin]]
+    dict set branches $name [list bank_sinks 0 [list $pin]]
 }
 estimate_parasitics -placement
 
