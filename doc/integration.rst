@@ -253,7 +253,8 @@ write data                                                                      
                                                                                           response
                                                                                           registers
 Access done                 ``clk_core``  ``clk_reg``   two-stage ``mcb_sync``            941.18 ps
-Read data                   ``clk_core``  ``clk_reg``   held stable under the done flag   941.18 ps
+Read data                   ``clk_core``  ``clk_reg``   held from the first done level    941.18 ps
+                                                          until the request falls
 Reset pins                  pin           each domain   ``mcb_reset_sync``                941.18 ps
 ==========================  ============  ============  ================================  ============
 

@@ -245,8 +245,8 @@ Address         Name              Access  Reset         Fields
 0x003           ``STATUS``        RO      0x0000_01F0   [9:0] free pairs
 0x010 + 4c      ``XOFF_c``        RW      48            [10:0] XOFF threshold of class c
 0x011 + 4c      ``XON_c``         RW      32            [10:0] XON threshold of class c
-0x012 + 4c      ``LIMIT_c``       RW      64            [10:0] admission limit of class c
-0x013 + 4c      ``HELD_LIMIT_c``  RW      496           [10:0] held-cell limit of class c
+0x012 + 4c      ``LIMIT_c``       RW      80            [10:0] admission limit of class c
+0x013 + 4c      ``HELD_LIMIT_c``  RW      416           [10:0] held-cell limit of class c
 0x040           ``STAT_CELLS``    RW      0             [31:0] cells taken by admission
 0x041           ``STAT_COPIES``   RW      0             [31:0] copies sent on the read buses
 0x042           ``STAT_EMPTY``    RW      0             [31:0] cells consumed with a bitmap of 0
@@ -264,7 +264,8 @@ The rules below complete the map.
   Writes to RO registers are ignored.
 * ``PRIO_CLASS`` resets to p mod L in field p. A field written with L or more
   is stored as L - 1.
-* ``HELD_LIMIT_c`` resets to 1,024 / L - 16, rounded down to a multiple of 8.
+* ``HELD_LIMIT_c`` resets to (1,024 - 40) / L - 72, rounded down to a
+  multiple of 8.
 * The statistics are 32 bits and wrap. ``STAT_COPIES`` adds every copy of a
   cycle, up to four. ``STAT_STALL`` counts only while the core logic is out
   of reset.
@@ -305,7 +306,9 @@ Port              During a reset of its own domain               During a reset 
                   then is served.                                host repeats such a write. A later
                                                                  acknowledge follows an access performed
                                                                  after the reset, and a write may be
-                                                                 performed twice.
+                                                                 performed twice. A read answered just
+                                                                 before the reset and acknowledged later
+                                                                 returns the value it read then.
 ================  =============================================  =============================================
 
 A core reset returns every register to its reset value. A register reset

@@ -485,15 +485,36 @@ drove the 64 compares of each class across the block, and the path from
 ``XOFF`` of class 0 into ``xoff_change`` missed placement timing by 93 ps
 (run 25).
 
-The reset values are derived as follows. ``LIMIT`` of 64 less ``XOFF`` of 48
-leaves 16 cells of headroom per owner and class for the cells in flight
-while the beat reaches the ingress, and ``XON`` of 32 gives 16 cells of
-hysteresis. A change waits behind at most 63 other owners' beats, so it goes
-out within 65 cycles. An owner that sends more than 16 cells of one class in
-that time meets its limit, and its cell waits in admission. ``HELD_LIMIT`` is
-1,024 / L less 16, rounded down to a multiple of 8, so with every class at
-its held limit at least 16 L cells of the store remain, which covers the 32
-cells of the lists' open and reserved pairs.
+The reset values are derived as follows. An owner is one ingress port of
+100 Gb/s, which sends at most 390.6 million 256-bit cells per second, or
+0.368 cells per core cycle. A cell accepted at edge a is charged in the
+cycle after a and counted at edge a + 2. Its owner's XOFF state changes at
+a + 3, the change flag is set at a + 4, and the beat is loaded at a + 5 when
+no other owner waits. A change waits behind at most 63 other owners' beats,
+so the beat is loaded by edge a + 68, and the ingress stops from the cycle
+after it. The owner therefore sends at most 26 cells (0.368 times 69
+cycles) after the cell that reaches ``XOFF``, and up to 2 more can wait in
+the write port. ``LIMIT`` of 80 less ``XOFF`` of 48 leaves 32 cells of
+headroom, which covers these 28, so an ingress that obeys every beat never
+meets ``LIMIT``. ``XON`` of 32 gives 16 cells of hysteresis. An owner that
+sends faster than its port can meet its limit, and its cell then waits in
+admission, which holds every later cell on the write bus.
+
+A held count can pass ``HELD_LIMIT`` by the cells taken while the 64 beats
+of its class go out. The held count takes a charge at edge a + 2,
+``held_full`` follows at a + 3 and the XOFF state at a + 4, so the last beat
+is loaded by edge a + 69. The bus takes at most one cell per cycle, which
+gives 70 cells accepted at edges a + 1 to a + 70, and the write port can
+hold 2 more, so a held count passes ``HELD_LIMIT`` by at most 72 cells.
+
+Each list keeps up to five cells of the store outside the held counts: its
+open pair, its reserved pair, and the half-0 slot of the pair at its
+release point, whose half 0 has been released while its half-1 cell is
+still held (section 4.5). The eight lists keep up to 40 cells.
+``HELD_LIMIT`` is (1,024 - 40) / L less 72, rounded down to a multiple of 8
+(416 at L = 2), so with every class 72 cells past its held limit the 40
+cells of the lists still remain, and each class reaches its held limit, and
+its owners XOFF, before the store runs out of pairs.
 
 5.3 Pause request beats
 =======================
@@ -652,6 +673,15 @@ as it stood in the access cycle. The pipeline register was added after the
 RTL freeze because the path from an occupancy counter through the read
 multiplexer into the response register missed placement timing by 87 ps
 (run 25).
+
+A core reset clears the done level and the served flag, and an access whose
+request is still seen after the reset is performed again. The register side
+may already have sampled the done level that the reset cut, and may be
+loading the response register. The response register therefore keeps the
+data of the first done level of a request until the request falls, and a
+repeated access loads it only if no done level has been raised for the
+request. A flag beside the done level records that one has, and clears when
+the request falls. Neither has a core reset.
 
 The readback registers of the register block and the accounting decode the
 address, which is ``clk_reg`` data, so they load only in the access cycle,

@@ -269,8 +269,9 @@ report_state leaf_delay
 # ------------------------------------------------------------------------------
 # Late branches: a repeater on long routed clock wires
 # ------------------------------------------------------------------------------
-# The project's clock report holds the registers of clk_core outside the
-# scheduled groups to an insertion delay of 350 ps and a skew of 80 ps at SS.
+# The project's clock report holds the sinks of clk_core outside the
+# scheduled groups, the cell-store and descriptor read clocks among them, to
+# an insertion delay of 350 ps and a skew of 80 ps at SS.
 # On run 36 its 30 latest registers (343 to 357 ps) sat behind one net of
 # the cell store's stage gate, a BUFx24 whose four loads stand up to 85 um
 # from it. The router took its west branch 36 um north over the macros and
@@ -287,7 +288,7 @@ set late_limit 335.0
 set wire_limit 40.0
 set late_cell  BUFx24_ASAP7_75t_SL
 # Register names of the scheduled groups, as the SDC defines them
-set group_patterns {u_cell_store.*cell_wreg* u_desc_store.*desc_wreg* u_desc_store.*bypass*
+set group_patterns {u_desc_store.*desc_wreg* u_desc_store.*bypass*
                     u_accounting.*occupancy* u_accounting.*at_limit*}
 
 proc pin_arrival {iterm} {
@@ -295,16 +296,34 @@ proc pin_arrival {iterm} {
     return [get_property $pin arrival_max_rise]
 }
 
+# The macro clock pins at nominal arrival are sinks too, though the port
+# budgets' arrival leaves macros out.
+proc nominal_sinks {} {
+    global arrival clock_pin group_patterns block
+    set sinks {}
+    dict for {name time} $arrival {
+        set grouped 0
+        foreach pattern $group_patterns {
+            if {[string match $pattern $name]} { set grouped 1 }
+        }
+        if {!$grouped} {
+            lappend sinks [[$block findInst $name] findITerm [dict get $clock_pin $name]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        switch [[$inst getMaster] getName] {
+            fakeram7_256x256   { lappend sinks [$inst findITerm clk] }
+            fakeregfile_128x64 { lappend sinks [$inst findITerm rclk] }
+        }
+    }
+    return $sinks
+}
+
 set late_registers 0
 set far_loads [dict create]
-dict for {name time} $arrival {
-    set grouped 0
-    foreach pattern $group_patterns {
-        if {[string match $pattern $name]} { set grouped 1 }
-    }
-    if {$grouped || [arrival_ps $name] <= $late_limit} continue
+foreach load [nominal_sinks] {
+    if {[pin_arrival $load] <= $late_limit} continue
     incr late_registers
-    set load [[$block findInst $name] findITerm [dict get $clock_pin $name]]
     while {1} {
         set net [$load getNet]
         set driver [$net getFirstOutput]
@@ -322,7 +341,7 @@ dict for {name time} $arrival {
         set load $next
     }
 }
-puts [format "trim: %d registers of clk_core outside the groups after %.1f ps at SS" $late_registers $late_limit]
+puts [format "trim: %d sinks of clk_core outside the groups after %.1f ps at SS" $late_registers $late_limit]
 
 proc centre {inst} {
     set box [$inst getBBox]

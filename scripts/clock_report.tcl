@@ -341,7 +341,7 @@ puts ""
 puts "$clock at the $corner corner ($suffix), parasitics from $parasitics"
 puts "database $database"
 puts ""
-puts [format "%-22s %7s %8s %8s %8s  %s" "registers (ps)" sinks mean min max check]
+puts [format "%-22s %7s %8s %8s %8s  %s" "sinks (ps)" count mean min max check]
 puts [format "%-22s %7d %8.1f %8.1f %8.1f  %s" "outside the groups" [llength $times] \
     $base $earliest $latest [verdict [expr {$latest <= $insertion_limit}]]]
 puts [format "%-22s %7s %8s %8s %8.1f  %s" "skew" "" "" "" $skew \

@@ -58,7 +58,7 @@ reason = "held stable from the request until the done flag returns, and used in 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_port.response_data"]
-reason = "held stable until the next request, and loaded into reg_rdata only after the synchronized done flag"
+reason = "held from the edge that first raises the done flag of a request until the request falls, through a core reset too, and loaded into reg_rdata only after the synchronized done flag"
 
 [[crossing]]
 scheme = "reset"
