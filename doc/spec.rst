@@ -569,8 +569,9 @@ flip-flops and on ENA of the clock gates are dropped, because with
 Both rest on the cells' views (``make check-scan-mux``).
 
 The core clock enters at the middle of the south edge from the top-level
-tree. Outside the scheduled groups its insertion delay must be at most 350 ps
-and its skew at most 80 ps.
+tree. Over every sink outside the two scheduled groups of section 7, the
+macro read clocks and the cell-store write registers included, its insertion
+delay must be at most 350 ps and its skew at most 80 ps.
 
 6.2 Reset synchronizers
 =======================
@@ -751,11 +752,11 @@ and back at every level.
 The branches are balanced at SS on placement estimates. A branch that holds
 registers outside the groups is delayed by whole stages until its latest
 register is within 20 ps of the latest of all. A branch that holds only
-cell-store write registers (group ``sram_bank``, whose gates stand round the
-west and east pairs) is brought to the mean arrival of the registers outside
-the groups. When that mean is later by more than 10 ps, every other branch is
-delayed alike first, since the group must stand at the nominal arrival
-(section 7). The group stage then balances single leaves.
+cell-store write registers (whose gates stand round the west and east
+pairs) is brought to the mean arrival of the registers outside the groups.
+When that mean is later by more than 10 ps, every other branch is delayed
+alike first, since these registers stand at the nominal arrival. The group
+stage then balances single leaves.
 
 The stock tree builder was not kept. It put the 24 gates on a tree of their
 own, rooted at their centre 77 µm from the pin, and then delayed every other
@@ -811,8 +812,8 @@ its bank's first write-register gate, gets a second ``BUFx12`` beside the pin.
 7 Scheduled Clock Groups
 ==========================
 
-Three groups of core sinks are balanced as branches of their own, and two of
-them are clocked late on purpose. Each offset is built by a delay on the
+Two groups of core sinks are balanced as branches of their own and clocked
+late on purpose. Each offset is built by a delay on the
 group's branch after the tree, so every offset is positive, and every register
 that launches into a late group's wide data pins sits in that group. The
 groups and their offsets, fixed from the trial placement at L = 2
@@ -822,20 +823,21 @@ groups and their offsets, fixed from the trial placement at L = 2
 Group           Sinks                                  Intended   Path it serves
                                                        at SS
 ==============  =====================================  =========  ==========================================
-``sram_bank``   cell-store ``clk`` (4), descriptor     0 ps       none at present, see below
-                ``rclk`` (4), ``cell_wreg*``
 ``desc_write``  descriptor ``wclk`` (4),               +120 ps    count read, decrement and write-back, which
                 ``desc_wreg*``, ``bypass*``                       gains the difference of the two offsets
 ``accounting``  ``occupancy*``, ``at_limit*`` in       +120 ps    credits and charges into the counters and
                 ``u_accounting``                                  their limit flags
 ==============  =====================================  =========  ==========================================
 
-The plan's first estimates were +60, +120 and +80 ps. The ``sram_bank``
-offset was meant for the path from the grant to the macro address, but the
-grant is now registered ahead of the macros (section 4), so a late bank clock
-only delays the read data into the resolve and copy cycles. At the trial placement the
-+60 ps offset cost 70 ns of total negative slack and relieved no path, so the
-group is held at nominal arrival. The accounting offset moved to +120 ps
+The plan's first estimates were +120 and +80 ps, and +60 ps for a third
+group of the cell-store clocks, the descriptor read clocks and the
+cell-store write registers. That offset was meant for the path from the
+grant to the macro address, but the grant is now registered ahead of the
+macros (section 4), so a late bank clock only delays the read data into the
+resolve and copy cycles. At the trial placement it cost 70 ns of total
+negative slack and relieved no path, so those sinks stand at nominal
+arrival, form no group, and count toward the insertion delay and skew of
+section 6.1. The accounting offset moved to +120 ps
 because the credit paths into the limit flags were 145 ps short at +80 ps,
 while the paths out of the group kept more than 90 ps. Each offset must stay
 within 150 ps of nominal arrival and be achieved within 20 ps of its intent.
@@ -845,7 +847,6 @@ entered in the table below.
 ==============  =========  ==================  ==================
 Group           Intended   Achieved at SS      Achieved at FF
 ==============  =========  ==================  ==================
-``sram_bank``   0 ps       +6.1 ps             +1.6 ps
 ``desc_write``  +120 ps    +124.6 ps           +68.4 ps
 ``accounting``  +120 ps    +120.1 ps           +69.8 ps
 ==============  =========  ==================  ==================
