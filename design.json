@@ -68,13 +68,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,headroom_rate",
       "+test=pause,pair_step_rate",
       "+test=reset_core",
       "+test=reset_pfc",
-      "+test=reset_reg",
+      "+test=reset_reg,register_response_reset",
       "+test=conflicts,pair_step",
-      "+test=fairness",
+      "+test=fairness,held_store",
       "+test=lossless",
       "+test=registers",
       "+test=test_mode",

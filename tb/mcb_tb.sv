@@ -34,6 +34,8 @@ module mcb_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4D43_4201;
 
+  localparam logic [31:0] LIMIT_RESET = 32'd80;
+
   localparam logic [11:0] ADDR_ID         = 12'h000;
   localparam logic [11:0] ADDR_CONFIG     = 12'h001;
   localparam logic [11:0] ADDR_PRIO_CLASS = 12'h002;
@@ -285,7 +287,7 @@ module mcb_tb;
   int          prio_class_model [NUM_PRIORITIES];
 
   function automatic int default_held_limit(input int classes);
-    return ((1024 / classes) - 16) / 8 * 8;
+    return ((1024 - 40) / classes - 72) / 8 * 8;
   endfunction
 
   function automatic void config_defaults();
@@ -474,6 +476,29 @@ module mcb_tb;
   bit           report_missing = 1'b0;
   string        missing_what   = "";
 
+  // per-cycle source of headroom_rate
+  localparam real PORT_RATE   = 100.0 / (256.0 * 1.0625);
+  localparam int  RATE_WINDOW = 1500;
+  localparam int  STALL_BOUND = 200;
+
+  bit          rate_on       = 1'b0;
+  bit          rate_started  = 1'b0;
+  int          rate_owner    = 0;
+  int          rate_mark     = 0;
+  int          rate_scan     = 0;
+  real         rate_credit   = 0.0;
+  int          rate_pending  = 0;
+  int          rate_occupancy = 0;
+  int          rate_peak     = 0;
+  int          rate_beat_index = -1;
+  longint      rate_start_edge = 0;
+  longint      rate_xoff_edge = -1;
+  int          rate_stall_run = 0;
+  int          rate_stall_peak = 0;
+  int          headroom_peak    = 0;
+  int          headroom_stall   = 0;
+  int          headroom_stopped = 0;
+
   function automatic logic [31:0] make_header(input logic [7:0] bitmap, input int priority_level,
                                               input int owner);
     return {15'd0, 6'(owner), 3'(priority_level), bitmap};
@@ -533,6 +558,9 @@ module mcb_tb;
     if (offer_queue.size() > 0) begin
       offer_header = offer_queue.pop_front();
       offer_valid = 1'b1;
+    end else if (rate_on) begin
+      offer_valid = rate_offer(header);
+      offer_header = header;
     end else if (gen_on && random_below(100) >= gen_idle_pct) begin
       if (random_header(header)) begin
         offer_header = header;
@@ -752,6 +780,7 @@ module mcb_tb;
       offer_taken = 1'b1;
       record_accept(edge_number);
     end
+    rate_cycle(edge_number, wr_valid && wr_ready);
     if (wr_valid && !wr_ready && core_counting(edge_number)) begin
       total_stall++;
       stat_model[STAT_STALL]++;
@@ -976,7 +1005,7 @@ module mcb_tb;
   task automatic restore_thresholds(input int cls);
     reg_write(addr_xoff(cls), 32'd48);
     reg_write(addr_xon(cls), 32'd32);
-    reg_write(addr_limit(cls), 32'd64);
+    reg_write(addr_limit(cls), LIMIT_RESET);
     reg_write(addr_held_limit(cls), 32'(default_held_limit(num_classes)));
   endtask
 
@@ -1723,7 +1752,7 @@ module mcb_tb;
     for (int c = 0; c < num_classes; c++) begin
       reg_expect(addr_xoff(c), 32'd48, "reset_core: XOFF after the reset");
       reg_expect(addr_xon(c), 32'd32, "reset_core: XON after the reset");
-      reg_expect(addr_limit(c), 32'd64, "reset_core: LIMIT after the reset");
+      reg_expect(addr_limit(c), LIMIT_RESET, "reset_core: LIMIT after the reset");
       reg_expect(addr_held_limit(c), 32'(default_held_limit(num_classes)),
                  "reset_core: HELD_LIMIT after the reset");
     end
@@ -1929,7 +1958,7 @@ module mcb_tb;
     repeat (4) @(posedge clk_reg);
     reg_reset_rise(0.12);
     reg_read(addr_limit(2 % num_classes), rdata);
-    if (rdata != 50 && rdata != 64) begin
+    if (rdata != 50 && rdata != LIMIT_RESET) begin
       fail($sformatf("reset_reg: LIMIT reads %0d after a write cut by the register reset", rdata));
     end
 
@@ -1941,7 +1970,7 @@ module mcb_tb;
     reg_expect(ADDR_ID, ID_VALUE, "reset_reg: ID read right after an idle reset");
 
     // restore and settle
-    reg_write(addr_limit(2 % num_classes), 32'd64);
+    reg_write(addr_limit(2 % num_classes), LIMIT_RESET);
     reg_write(addr_xoff(1), 32'd48);
     reg_write(addr_xon(1), 32'd32);
     config_defaults();
@@ -2481,8 +2510,8 @@ module mcb_tb;
     end
     set_pause('0, 0.6);
     wait_drain(1000, what);
-    reg_write(addr_limit(class_a), 32'd64);
-    reg_write(addr_limit(class_b), 32'd64);
+    reg_write(addr_limit(class_a), LIMIT_RESET);
+    reg_write(addr_limit(class_b), LIMIT_RESET);
     reg_expect(addr_occ(owner_a, class_a), 32'd0, what);
     reg_expect(addr_occ(owner_b, class_b), 32'd0, what);
   endtask
@@ -2648,6 +2677,7 @@ module mcb_tb;
     int          mark;
     int          owner;
     int          xon_beat;
+    int          xon_credit;
     int          delivered;
     longint      xon_edge;
     longint      copy_edges [$];
@@ -2684,7 +2714,7 @@ module mcb_tb;
     end
     check_counters("back-to-back admission");
 
-    // stock thresholds: XOFF at 48, limit 64, XON at 32
+    // stock thresholds: XOFF at 48, limit 80, XON at 32
     owner = 33;
     cls = prio_class_model[1];
     set_pause(priority_levels(1, 8'h01), 0.3);
@@ -2702,14 +2732,14 @@ module mcb_tb;
     if (beats_since(mark, owner) != 1 || !ingress_xoff[owner][cls]) begin
       fail("lossless: no XOFF beat at the 48th cell");
     end
-    for (int i = 0; i < 19; i++) begin
+    for (int i = 0; i < int'(LIMIT_RESET) - 45; i++) begin
       send_cell(make_header(8'h01, 1, owner));
     end
     wait_cycles(100);
     if (offer_queue.size() != 0 || !offer_valid || offer_taken || ready_low_run < 40) begin
-      fail("lossless: the cell over the stock limit of 64 was not held back");
+      fail($sformatf("lossless: the cell over the stock limit of %0d was not held back", LIMIT_RESET));
     end
-    reg_expect(addr_occ(owner, cls), 32'd64, "lossless: OCC at the stock limit");
+    reg_expect(addr_occ(owner, cls), LIMIT_RESET, "lossless: OCC at the stock limit");
     mark = beat_owner.size();
     set_pause('0, 0.6);
     wait_drain(2000, "lossless stock");
@@ -2722,15 +2752,17 @@ module mcb_tb;
     if (xon_beat < 0 || beat_xoff[xon_beat] != 0) begin
       fail("lossless: no XON beat after the release");
     end else begin
-      // occupancy reaches 32 with the 35th cell credited
+      // occupancy reaches 32 with credit LIMIT - 29 of the LIMIT + 3 cells
+      xon_credit = int'(LIMIT_RESET) - 30;
       xon_edge = beat_edge[xon_beat];
       for (int id = start_id; id < cell_header.size(); id++) begin
         copy_edges.push_back(cell_copy_edge[8 * id]);
       end
       copy_edges.sort();
-      if (copy_edges.size() >= 35 && (xon_edge < copy_edges[34] || xon_edge > copy_edges[34] + 24)) begin
-        fail($sformatf("lossless: XON beat at cycle %0d, 35th credit at cycle %0d", xon_edge,
-                       copy_edges[34]));
+      if (copy_edges.size() > xon_credit &&
+          (xon_edge < copy_edges[xon_credit] || xon_edge > copy_edges[xon_credit] + 24)) begin
+        fail($sformatf("lossless: XON beat at cycle %0d, credit %0d at cycle %0d", xon_edge, xon_credit + 1,
+                       copy_edges[xon_credit]));
       end
     end
     check_quiet(1'b0, 64'd1 << owner, "lossless stock");
@@ -3122,7 +3154,7 @@ module mcb_tb;
     for (int c = 0; c < num_classes; c++) begin
       reg_expect(addr_xoff(c), 32'd48, $sformatf("XOFF_%0d reset value", c));
       reg_expect(addr_xon(c), 32'd32, $sformatf("XON_%0d reset value", c));
-      reg_expect(addr_limit(c), 32'd64, $sformatf("LIMIT_%0d reset value", c));
+      reg_expect(addr_limit(c), LIMIT_RESET, $sformatf("LIMIT_%0d reset value", c));
       reg_expect(addr_held_limit(c), 32'(default_held_limit(num_classes)),
                  $sformatf("HELD_LIMIT_%0d reset value", c));
       reg_expect(ADDR_HELD + 12'(c), 32'd0, $sformatf("HELD_%0d reset value", c));
@@ -4270,7 +4302,6 @@ module mcb_tb;
   // register ends at the written value or its reset value, and no register
   // ever takes the new fields. Every configuration register is read back
   // after each access.
-  localparam logic [31:0] LIMIT_RESET       = 32'd64;
   localparam logic [31:0] XON_RESET         = 32'd32;
   localparam logic [31:0] LIMIT_WRITE_VALUE = 32'd100;
   localparam logic [31:0] CHANGED_WDATA     = 32'd0;
@@ -5283,6 +5314,612 @@ module mcb_tb;
   endtask
 
   // ===========================================================================
+  // Test: headroom_rate
+  // ===========================================================================
+  // Owner rate_owner sends priority-0 cells for the paused output 0 at the
+  // rate of one 100 Gb/s port while its class-0 XOFF beat waits behind the
+  // beats of a held limit, and every other owner sends class-0 cells for
+  // outputs 2 to 7 while its last beat says XON.
+
+  function automatic bit rate_offer(output logic [31:0] header);
+    int owner;
+    int priority_level;
+    header = '0;
+    if (!rate_started) begin
+      return 1'b0;
+    end
+    if (rate_pending > 0 && !ingress_xoff[rate_owner][0]) begin
+      rate_pending--;
+      header = make_header(8'h01, 0, rate_owner);
+      return 1'b1;
+    end
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      owner = random_below(NUM_OWNERS);
+      if (owner == rate_owner || ingress_xoff[owner][0]) begin
+        continue;
+      end
+      do begin
+        priority_level = random_below(NUM_PRIORITIES);
+      end while (prio_class_model[priority_level] != 0);
+      header = make_header(random_bitmap(1 + random_below(2), 8'hFC), priority_level, owner);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // called by the write bus monitor once per core edge
+  function automatic void rate_cycle(input longint edge_number, input bit accepted);
+    if (!rate_on) begin
+      return;
+    end
+    if (accepted && int'(offer_header[16:11]) == rate_owner && offer_header[10:8] == 3'd0 &&
+        offer_header[0]) begin
+      rate_occupancy++;
+      if (rate_occupancy > rate_peak) begin
+        rate_peak = rate_occupancy;
+      end
+    end
+
+    // the run of beats starts the traffic at the beat of rate_owner
+    while (rate_scan < beat_owner.size()) begin
+      if (rate_scan >= rate_mark && beat_owner[rate_scan] == rate_owner) begin
+        if (!rate_started) begin
+          rate_started = 1'b1;
+          rate_start_edge = edge_number;
+          rate_beat_index = rate_scan - rate_mark;
+        end else if (beat_xoff[rate_scan][0] && rate_xoff_edge < 0) begin
+          rate_xoff_edge = edge_number;
+        end
+      end
+      rate_scan++;
+    end
+    if (!rate_started) begin
+      return;
+    end
+    if (!ingress_xoff[rate_owner][0]) begin
+      rate_credit += PORT_RATE;
+      if (rate_credit >= 1.0) begin
+        rate_credit -= 1.0;
+        rate_pending++;
+      end
+    end else begin
+      rate_pending = 0;
+    end
+
+    // stall: an offer waits and nothing is taken
+    if (accepted || !wr_valid) begin
+      rate_stall_run = 0;
+    end else begin
+      rate_stall_run++;
+      if (rate_stall_run > rate_stall_peak) begin
+        rate_stall_peak = rate_stall_run;
+      end
+    end
+  endfunction
+
+  task automatic read_value(input logic [11:0] address, output int value);
+    logic [31:0] rdata;
+    reg_read(address, rdata);
+    value = int'(rdata);
+  endtask
+
+  // One trial. The beat of last_owner ends the round robin before the run,
+  // so the run of 64 class-1 beats starts at the next owner.
+  task automatic headroom_trial(input int owner, input int last_owner, input bit write_held, input string what);
+    int          xoff_0;
+    int          limit_0;
+    int          held_limit_1;
+    int          held_1;
+    int          occupancy;
+    int          fill;
+    int          filler;
+    int          senders [$];
+    int          mark;
+    bit          sent;
+    logic [63:0] levels;
+
+    read_value(addr_xoff(0), xoff_0);
+    read_value(addr_limit(0), limit_0);
+    read_value(addr_held_limit(1), held_limit_1);
+    levels = (64'd1 << 0) | (64'd1 << (8 * 1 + 1));
+    set_pause(levels, 0.3);
+    wait_cycles(10);
+
+    // round robin left after last_owner
+    send_and_wait(make_header(8'h01, 0, last_owner), what);
+    wait_cycles(20);
+    mark = beat_owner.size();
+    reg_write(addr_xoff(0), 32'd1);
+    wait_cycles(20);
+    reg_write(addr_xoff(0), 32'(xoff_0));
+    wait_cycles(20);
+    if (beats_since(mark, -1) != 2 || beats_since(mark, last_owner) != 2) begin
+      fail($sformatf("%s: %0d beats placing the round robin after owner %0d, expected two of that owner", what,
+                     beats_since(mark, -1), last_owner));
+    end
+
+    // owner one cell below XOFF of class 0
+    read_value(addr_occ(owner, 0), occupancy);
+    for (int i = occupancy; i < xoff_0 - 1; i++) begin
+      send_cell(make_header(8'h01, 0, owner));
+    end
+    wait_sent(2000, sent);
+
+    // class 1 one cell below its held limit, from fifteen owners
+    for (int o = 1; senders.size() < 15; o++) begin
+      filler = (owner + o) % NUM_OWNERS;
+      if (filler != last_owner) begin
+        senders.push_back(filler);
+      end
+    end
+    read_value(ADDR_HELD + 12'd1, held_1);
+    fill = held_limit_1 - 1 - held_1;
+    for (int i = 0; i < fill; i++) begin
+      send_cell(make_header(8'h02, 1, senders[i % senders.size()]));
+    end
+    wait_sent(4000, sent);
+    wait_cycles(40);
+    read_value(addr_occ(owner, 0), occupancy);
+    read_value(ADDR_HELD + 12'd1, held_1);
+    if (!sent || occupancy != xoff_0 - 1 || held_1 != held_limit_1 - 1 || beat_owner.size() != mark + 2) begin
+      fail($sformatf("%s: setup gave OCC %0d, HELD_1 %0d and %0d beats", what, occupancy, held_1,
+                     beat_owner.size() - mark - 2));
+    end
+
+    // class 1 at its held limit, and the traffic from the beat of owner on
+    rate_mark = beat_owner.size();
+    rate_scan = rate_mark;
+    rate_owner = owner;
+    rate_started = 1'b0;
+    rate_credit = 0.0;
+    rate_pending = 0;
+    rate_occupancy = occupancy;
+    rate_peak = occupancy;
+    rate_beat_index = -1;
+    rate_xoff_edge = -1;
+    rate_stall_run = 0;
+    rate_stall_peak = 0;
+    rate_on = 1'b1;
+    if (write_held) begin
+      reg_write(addr_held_limit(1), 32'd0);
+    end else begin
+      send_cell(make_header(8'h02, 1, senders[0]));
+    end
+    for (int count = 0; count < 400 && !rate_started; count++) begin
+      @(posedge clk_core);
+    end
+    if (!rate_started) begin
+      fail($sformatf("%s: no beat for owner %0d after class 1 reached its held limit", what, owner));
+    end
+    while (core_cycle < rate_start_edge + RATE_WINDOW) begin
+      @(posedge clk_core);
+    end
+    rate_started = 1'b0;
+    read_value(addr_occ(owner, 0), occupancy);
+    // no copy of these cells leaves, so the count read now is its peak
+    $display("note: %s: owner %0d beat %0d of the run, class-0 XOFF beat %0d cycles after it, OCC_%0d_0 peak %0d (%0d cells taken from the bus), LIMIT_0 %0d, longest bus stall %0d cycles",
+             what, owner, rate_beat_index, rate_xoff_edge < 0 ? -1 : int'(rate_xoff_edge - rate_start_edge),
+             owner, occupancy, rate_peak, limit_0, rate_stall_peak);
+    if (occupancy >= limit_0) begin
+      fail($sformatf("%s: OCC of owner %0d class 0 reached %0d, LIMIT_0 %0d, before its XOFF beat", what, owner,
+                     occupancy, limit_0));
+    end
+    if (rate_stall_peak > STALL_BOUND) begin
+      fail($sformatf("%s: the write bus took no cell for %0d cycles with class-0 cells in XON waiting for unpaused outputs",
+                     what, rate_stall_peak));
+    end
+    if (rate_xoff_edge < 0) begin
+      fail($sformatf("%s: owner %0d was never told XOFF for class 0", what, owner));
+    end
+    headroom_peak = occupancy > headroom_peak ? occupancy : headroom_peak;
+    headroom_stall = rate_stall_peak > headroom_stall ? rate_stall_peak : headroom_stall;
+    if (occupancy >= limit_0 || rate_stall_peak > STALL_BOUND) begin
+      headroom_stopped++;
+    end
+    rate_on = 1'b0;
+
+    // drain
+    if (write_held) begin
+      reg_write(addr_held_limit(1), 32'(held_limit_1));
+    end
+    set_pause('0, 0.4);
+    wait_drain(6000, what);
+  endtask
+
+  task automatic test_headroom_rate();
+    localparam int TRIALS = 4;
+    int owner;
+    int last_owner;
+    headroom_peak = 0;
+    headroom_stall = 0;
+    headroom_stopped = 0;
+    headroom_trial(0, NUM_OWNERS - 1, 1'b0, "headroom_rate");
+    $display("FIGURE headroom_occ_peak %0d", headroom_peak);
+    $display("FIGURE headroom_bus_stall_cycles %0d", headroom_stall);
+
+    // random owners and round-robin positions
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      owner = random_below(NUM_OWNERS);
+      last_owner = (owner + 1 + random_below(NUM_OWNERS - 1)) % NUM_OWNERS;
+      headroom_trial(owner, last_owner, trial % 2 == 1,
+                     $sformatf("headroom_rate trial %0d%s", trial, trial % 2 == 1 ? " (HELD_LIMIT_1 written 0)" : ""));
+    end
+    $display("note: headroom_rate: %0d of %0d cases stopped the bus or met LIMIT_0, OCC peak %0d, longest stall %0d",
+             headroom_stopped, TRIALS + 1, headroom_peak, headroom_stall);
+    check_quiet(1'b1, '0, "headroom_rate");
+  endtask
+
+  // ===========================================================================
+  // Test: held_store
+  // ===========================================================================
+  // Output 0 is paused on every priority while cells for it alone fill class
+  // 0 and then class 1 to their held limits. The store must keep pairs for
+  // every class until the class reaches its held limit.
+  localparam int STORE_STALL = 100;
+
+  int held_overshoot = 0;
+
+  // the bus has stopped with offer_header waiting: its class must be at its
+  // held limit with every owner told XOFF
+  task automatic store_stall_check(input string what);
+    int cls;
+    int held;
+    int held_limit;
+    int free_pairs;
+    int xon_owners;
+    cls = prio_class_model[offer_header[10:8]];
+    read_value(ADDR_HELD + 12'(cls), held);
+    read_value(addr_held_limit(cls), held_limit);
+    read_value(ADDR_STATUS, free_pairs);
+    xon_owners = 0;
+    for (int o = 0; o < NUM_OWNERS; o++) begin
+      xon_owners += ingress_xoff[o][cls] ? 0 : 1;
+    end
+    $display("note: %s: bus stopped with a class-%0d cell of owner %0d waiting: HELD_%0d %0d, HELD_LIMIT %0d, %0d free pairs, %0d owners in XON",
+             what, cls, offer_header[16:11], cls, held, held_limit, free_pairs, xon_owners);
+    if (held < held_limit || xon_owners > 0) begin
+      fail($sformatf("%s: write bus stopped with a class-%0d cell waiting while HELD_%0d is %0d of %0d, %0d free pairs, %0d owners in XON",
+                     what, cls, cls, held, held_limit, free_pairs, xon_owners));
+    end
+  endtask
+
+  // cells for output 0 alone on one list, one at a time from owners that are
+  // in XON; stops at count cells, when every owner is in XOFF, or at a stop
+  task automatic store_list(input int list, input int count, input string what, output bit stopped,
+                            output int sent_count);
+    int cls;
+    int owner;
+    int waited;
+    cls = prio_class_model[list];
+    stopped = 1'b0;
+    sent_count = 0;
+    owner = list;
+    while (count < 0 || sent_count < count) begin
+      for (int step = 0; step < NUM_OWNERS && ingress_xoff[owner][cls]; step++) begin
+        owner = (owner + 1) % NUM_OWNERS;
+      end
+      if (ingress_xoff[owner][cls]) begin
+        return;
+      end
+      send_cell(make_header(8'h01, list, owner));
+      owner = (owner + 1) % NUM_OWNERS;
+      waited = 0;
+      while (offers_pending() && waited < STORE_STALL) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (offers_pending()) begin
+        stopped = 1'b1;
+        store_stall_check(what);
+        return;
+      end
+      sent_count++;
+    end
+  endtask
+
+  task automatic store_report(input string what);
+    int held [2];
+    int held_limit [2];
+    int free_pairs;
+    int xon_owners;
+    wait_cycles(150);
+    for (int c = 0; c < 2; c++) begin
+      read_value(ADDR_HELD + 12'(c), held[c]);
+      read_value(addr_held_limit(c), held_limit[c]);
+      if (held[c] - held_limit[c] > held_overshoot) begin
+        held_overshoot = held[c] - held_limit[c];
+      end
+    end
+    read_value(ADDR_STATUS, free_pairs);
+    $display("note: %s: HELD_0 %0d, HELD_1 %0d (limits %0d and %0d), %0d free pairs", what, held[0], held[1],
+             held_limit[0], held_limit[1], free_pairs);
+    for (int c = 0; c < 2; c++) begin
+      xon_owners = 0;
+      for (int o = 0; o < NUM_OWNERS; o++) begin
+        xon_owners += ingress_xoff[o][c] ? 0 : 1;
+      end
+      if (held[c] < held_limit[c] || xon_owners > 0) begin
+        fail($sformatf("%s: class %0d stopped at HELD %0d of %0d with %0d owners in XON", what, c, held[c],
+                       held_limit[c], xon_owners));
+      end
+    end
+  endtask
+
+  task automatic test_held_store();
+    localparam int RANDOM_RUNS = 2;
+    int          held_limit [2];
+    int          counts [4];
+    int          share;
+    int          sent_count;
+    bit          stopped;
+    bit          sent;
+    int          waited;
+    string       what;
+
+    if (num_classes != 2) begin
+      fail($sformatf("held_store: written for two classes, the design has %0d", num_classes));
+      return;
+    end
+    held_overshoot = 0;
+    read_value(addr_held_limit(0), held_limit[0]);
+    read_value(addr_held_limit(1), held_limit[1]);
+
+    // one cell per list, copied and released
+    what = "held_store";
+    set_pause(output_levels(0), 0.3);
+    for (int p = 0; p < NUM_PRIORITIES; p++) begin
+      send_cell(make_header(8'h02, p, p));
+    end
+    wait_sent(100, sent);
+    wait_cycles(100);
+
+    // class 0 to its held limit on lists 0, 2, 4 and 6
+    share = held_limit[0] / 4;
+    counts = '{share - 1, share + 1, share - 1, held_limit[0] - 3 * share + 1};
+    stopped = 1'b0;
+    for (int i = 0; i < 4 && !stopped; i++) begin
+      store_list(2 * i, counts[i], what, stopped, sent_count);
+    end
+
+    // class 1 part-filled on lists 1, 3 and 5, then list 7 to the end
+    share = 123 * held_limit[1] / 496;
+    for (int i = 0; i < 3 && !stopped; i++) begin
+      store_list(2 * i + 1, share, what, stopped, sent_count);
+    end
+    if (!stopped) begin
+      store_list(7, -1, what, stopped, sent_count);
+    end
+    store_report(what);
+
+    set_pause('0, 0.4);
+    wait_drain(8000, what);
+
+    // random multicast, every cell also for the paused output 0
+    for (int run = 0; run < RANDOM_RUNS; run++) begin
+      what = $sformatf("held_store random run %0d", run);
+      set_pause(output_levels(0), 0.3);
+      wait_cycles(10);
+      gen_prio_mask  = 8'hFF;
+      gen_out_mask   = 8'hFE;
+      gen_force_mask = 8'h01;
+      gen_owner_mask = '1;
+      gen_fanout_min = 0;
+      gen_fanout_max = 2;
+      gen_idle_pct   = 0;
+      gen_honor_xoff = 1'b1;
+      gen_on = 1'b1;
+      stopped = 1'b0;
+      waited = 0;
+      for (int count = 0; count < 6000; count++) begin
+        @(posedge clk_core);
+        waited = (offer_valid && !offer_taken) ? waited + 1 : 0;
+        if (waited >= STORE_STALL) begin
+          stopped = 1'b1;
+          break;
+        end
+        if (core_cycle % 64 == 0) begin
+          sent = 1'b1;
+          for (int o = 0; o < NUM_OWNERS; o++) begin
+            sent &= ingress_xoff[o][1:0] == 2'b11;
+          end
+          if (sent) begin
+            break;
+          end
+        end
+      end
+      if (stopped) begin
+        store_stall_check(what);
+      end
+      gen_on = 1'b0;
+      store_report(what);
+      set_pause('0, 0.4);
+      wait_drain(8000, what);
+      gen_force_mask = 8'h00;
+      gen_out_mask   = 8'hFF;
+      gen_fanout_min = 3;
+      gen_fanout_max = 3;
+    end
+    $display("FIGURE held_overshoot %0d", held_overshoot);
+    check_quiet(1'b1, '0, "held_store");
+  endtask
+
+  // ===========================================================================
+  // Test: register_response_reset
+  // ===========================================================================
+  // Core resets of a few cycles are swept around a read of STAT_COPIES and a
+  // write of HELD_LIMIT_1. The response register must not change from the
+  // clk_reg edge at which the done synchronizer first samples the done level
+  // until the request level falls, because the register side may take it at
+  // any edge in between. The probes reach into the port, so this run is for
+  // RTL alone.
+  bit          response_watch = 1'b0;
+  bit          response_armed = 1'b0;
+  logic [31:0] response_value = '0;
+  int          response_samples = 0;
+  int          response_changes = 0;
+  string       response_first = "";
+  realtime     ack_rise_time = 0.0;
+
+  always @(posedge clk_reg) begin : response_arm
+    if (response_watch && !response_armed && dut.u_reg_port.request_level && dut.u_reg_port.done_level) begin
+      response_armed = 1'b1;
+      response_value = dut.u_reg_port.response_data;
+      response_samples++;
+    end
+  end
+
+  always @(negedge clk_reg) begin : response_stage
+    if (response_armed && !dut.u_reg_port.u_done_sync.sync_stage1 && dut.u_reg_port.request_level &&
+        !dut.u_reg_port.u_done_sync.sync_stage2) begin
+      fail("register_response_reset: the done synchronizer did not take the done level seen by the probe");
+    end
+  end
+
+  always @(dut.u_reg_port.response_data or dut.u_reg_port.request_level) begin : response_hold
+    if (response_armed && !dut.u_reg_port.request_level) begin
+      response_armed = 1'b0;
+    end else if (response_armed && dut.u_reg_port.response_data !== response_value) begin
+      if (response_changes == 0) begin
+        response_first = $sformatf("response register changed from %08h to %08h at core edge %0d, %0d edges after the core reset fell",
+                                   response_value, dut.u_reg_port.response_data, core_cycle,
+                                   core_cycle - core_fall_edge + 1);
+      end
+      response_changes++;
+      response_value = dut.u_reg_port.response_data;
+    end
+  end
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+  end
+
+  // clk_reg rises at 5.3 ns and every 10 ns after
+  function automatic int reg_edges_by(input realtime at);
+    if (at < 5.3 - 0.001) begin
+      return 0;
+    end
+    return int'($floor((at - 5.3 + 0.001) / (2.0 * REG_HALF))) + 1;
+  endfunction
+
+  // rst_core_n low for hold_cycles, falling about offset core edges after
+  // the request, with the access posted lead core edges after the start
+  task automatic reset_around(input int lead, input int offset, input int hold_cycles,
+                              output realtime fall_time);
+    repeat (lead + offset) @(posedge clk_core);
+    core_reset_fall(real'(5 + random_below(90)) / 100.0);
+    fall_time = $realtime;
+    repeat (hold_cycles - 1) @(posedge clk_core);
+    core_reset_rise(0.6);
+  endtask
+
+  task automatic settle_after_reset();
+    wait_cycles(10);
+    for (int count = 0; count < 400 && (core_wait_ready || restate_left > 0); count++) begin
+      @(posedge clk_core);
+    end
+    wait_cycles(10);
+  endtask
+
+  task automatic test_register_response_reset();
+    localparam int LEAD = 12;
+    int          reads = 0;
+    int          bad_reads = 0;
+    int          writes = 0;
+    int          undone = 0;
+    int          undone_latest = -100;
+    int          late_undone = 0;
+    int          trial = 0;
+    int          cells;
+    int          held_limit;
+    int          ack_edge;
+    logic [31:0] copies_before;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    realtime     fall_time;
+    bit          sent;
+
+    response_samples = 0;
+    response_changes = 0;
+    response_watch = 1'b1;
+
+    // reads of STAT_COPIES, lengths 3 to 33 in steps of 2, offsets 0 to 40 in steps of 4
+    for (int hold_cycles = 3; hold_cycles <= 33; hold_cycles += 2) begin
+      for (int offset = 0; offset <= 40; offset += 4) begin
+        cells = 2 + trial % 4;
+        for (int i = 0; i < cells; i++) begin
+          send_cell(make_header(random_bitmap(3, 8'hFF), random_below(NUM_PRIORITIES), random_below(NUM_OWNERS)));
+        end
+        wait_sent(200, sent);
+        wait_drain(400, "register_response_reset traffic");
+        copies_before = stat_model[STAT_COPIES];
+        fork
+          begin
+            wait_cycles(LEAD);
+            reg_read(ADDR_STAT + 12'(STAT_COPIES), rdata);
+          end
+          reset_around(LEAD, offset, hold_cycles, fall_time);
+        join
+        settle_after_reset();
+        reads++;
+        trial++;
+        if (rdata !== copies_before && rdata !== 32'd0) begin
+          bad_reads++;
+          fail($sformatf("register_response_reset: STAT_COPIES read %08h, before the reset %08h and 0 after (reset of %0d cycles at offset %0d)",
+                         rdata, copies_before, hold_cycles, offset));
+        end
+      end
+    end
+
+    // writes of HELD_LIMIT_1 under a reset of 40 cycles
+    read_value(addr_held_limit(1), held_limit);
+    for (int offset = -44; offset <= 40; offset += 2) begin
+      value = 32'(100 + trial % 200);
+      fork
+        begin
+          wait_cycles(LEAD + 50);
+          reg_write(addr_held_limit(1), value);
+        end
+        reset_around(LEAD + 50, offset, 40, fall_time);
+      join
+      ack_edge = reg_edges_by(ack_rise_time) - reg_edges_by(fall_time);
+      settle_after_reset();
+      reg_read(addr_held_limit(1), rdata);
+      writes++;
+      trial++;
+      if (rdata === value) begin
+        continue;
+      end
+      if (rdata !== 32'(held_limit)) begin
+        fail($sformatf("register_response_reset: HELD_LIMIT_1 reads %0d after a write of %0d, reset value %0d",
+                       rdata, value, held_limit));
+      end
+      if (ack_edge <= 0) begin
+        continue;
+      end
+      undone++;
+      undone_latest = ack_edge > undone_latest ? ack_edge : undone_latest;
+      if (ack_edge >= 4) begin
+        late_undone++;
+        fail($sformatf("register_response_reset: write of HELD_LIMIT_1 acknowledged at register edge %0d after rst_core_n fell was undone",
+                       ack_edge));
+      end
+    end
+    response_watch = 1'b0;
+    response_armed = 1'b0;
+
+    $display("note: register_response_reset: %0d reads and %0d writes checked, %0d done-level samples, %0d response changes, %0d reads with another value",
+             reads, writes, response_samples, response_changes, bad_reads);
+    $display("note: register_response_reset: %0d writes undone after acknowledges after the fall, latest at register edge %0d",
+             undone, undone_latest);
+    $display("FIGURE response_changes %0d", response_changes);
+    if (response_changes > 0) begin
+      fail($sformatf("register_response_reset: %0d response register changes under a sampled done level, first: %s",
+                     response_changes, response_first));
+    end
+    check_quiet(1'b1, '0, "register_response_reset");
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   // A run can chain several tests, separated by commas in +test=.
@@ -5322,6 +5959,9 @@ module mcb_tb;
       "reset_core_reg_changing_fields": test_reset_core_reg_changing_fields();
       "pair_step":             test_pair_step();
       "pair_step_rate":        test_pair_step_rate();
+      "headroom_rate":         test_headroom_rate();
+      "held_store":            test_held_store();
+      "register_response_reset": test_register_response_reset();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
