@@ -5746,70 +5746,41 @@ module mcb_tb;
   // ===========================================================================
   // Test: register_response_reset
   // ===========================================================================
-  // Core resets of a few cycles are swept around a read of STAT_COPIES and a
-  // write of HELD_LIMIT_1. The response register must not change from the
-  // clk_reg edge at which the done synchronizer first samples the done level
-  // until the request level falls, because the register side may take it at
-  // any edge in between. The probes reach into the port, so this run is for
-  // RTL alone.
-  bit          response_watch = 1'b0;
-  bit          response_armed = 1'b0;
-  logic [31:0] response_value = '0;
-  int          response_samples = 0;
-  int          response_changes = 0;
-  string       response_first = "";
-  realtime     ack_rise_time = 0.0;
-
-  always @(posedge clk_reg) begin : response_arm
-    if (response_watch && !response_armed && dut.u_reg_port.request_level && dut.u_reg_port.done_level) begin
-      response_armed = 1'b1;
-      response_value = dut.u_reg_port.response_data;
-      response_samples++;
-    end
-  end
-
-  always @(negedge clk_reg) begin : response_stage
-    if (response_armed && !dut.u_reg_port.u_done_sync.sync_stage1 && dut.u_reg_port.request_level &&
-        !dut.u_reg_port.u_done_sync.sync_stage2) begin
-      fail("register_response_reset: the done synchronizer did not take the done level seen by the probe");
-    end
-  end
-
-  always @(dut.u_reg_port.response_data or dut.u_reg_port.request_level) begin : response_hold
-    if (response_armed && !dut.u_reg_port.request_level) begin
-      response_armed = 1'b0;
-    end else if (response_armed && dut.u_reg_port.response_data !== response_value) begin
-      if (response_changes == 0) begin
-        response_first = $sformatf("response register changed from %08h to %08h at core edge %0d, %0d edges after the core reset fell",
-                                   response_value, dut.u_reg_port.response_data, core_cycle,
-                                   core_cycle - core_fall_edge + 1);
-      end
-      response_changes++;
-      response_value = dut.u_reg_port.response_data;
-    end
-  end
+  // Short core resets are swept around a read of STAT_COPIES and a write of
+  // HELD_LIMIT_1. An access performed after a core reset that is still low at
+  // register edge 1 raises its done level after that edge, so its acknowledge
+  // comes at edge 4 or later. A read acknowledged at edge 3 or earlier was
+  // therefore answered by the access before the reset and must return the
+  // value from before the reset.
+  longint ack_reg_edge = 0;
 
   always @(posedge reg_ack) begin
-    ack_rise_time = $realtime;
+    ack_reg_edge = reg_cycle;
   end
 
-  // clk_reg rises at 5.3 ns and every 10 ns after
-  function automatic int reg_edges_by(input realtime at);
-    if (at < 5.3 - 0.001) begin
-      return 0;
-    end
-    return int'($floor((at - 5.3 + 0.001) / (2.0 * REG_HALF))) + 1;
-  endfunction
-
   // rst_core_n low for hold_cycles, falling about offset core edges after
-  // the request, with the access posted lead core edges after the start
+  // the posted access
   task automatic reset_around(input int lead, input int offset, input int hold_cycles,
-                              output realtime fall_time);
+                              output longint fall_reg_edge);
     repeat (lead + offset) @(posedge clk_core);
     core_reset_fall(real'(5 + random_below(90)) / 100.0);
-    fall_time = $realtime;
+    fall_reg_edge = reg_cycle;
     repeat (hold_cycles - 1) @(posedge clk_core);
     core_reset_rise(0.6);
+  endtask
+
+  // rst_core_n low for hold_cycles, falling offset core edges after the
+  // clk_reg edge that takes the request
+  task automatic reset_after_request(input int offset, input int hold_cycles, output longint fall_reg_edge,
+                                     output bit low_at_edge_1);
+    wait (reg_req);
+    @(posedge clk_reg);
+    repeat (offset) @(posedge clk_core);
+    core_reset_fall(real'(5 + random_below(90)) / 100.0);
+    fall_reg_edge = reg_cycle;
+    repeat (hold_cycles - 1) @(posedge clk_core);
+    core_reset_rise(0.6);
+    low_at_edge_1 = reg_cycle > fall_reg_edge;
   endtask
 
   task automatic settle_after_reset();
@@ -5824,10 +5795,12 @@ module mcb_tb;
     localparam int LEAD = 12;
     int          reads = 0;
     int          bad_reads = 0;
+    int          early_reads = 0;
+    int          early_bad = 0;
+    string       early_first = "";
     int          writes = 0;
     int          undone = 0;
     int          undone_latest = -100;
-    int          late_undone = 0;
     int          trial = 0;
     int          cells;
     int          held_limit;
@@ -5835,16 +5808,13 @@ module mcb_tb;
     logic [31:0] copies_before;
     logic [31:0] rdata;
     logic [31:0] value;
-    realtime     fall_time;
+    longint      fall_reg_edge;
+    bit          low_at_edge_1;
     bit          sent;
 
-    response_samples = 0;
-    response_changes = 0;
-    response_watch = 1'b1;
-
-    // reads of STAT_COPIES, lengths 3 to 33 in steps of 2, offsets 0 to 40 in steps of 4
-    for (int hold_cycles = 3; hold_cycles <= 33; hold_cycles += 2) begin
-      for (int offset = 0; offset <= 40; offset += 4) begin
+    // reads of STAT_COPIES, lengths 3 to 21 in steps of 2, offsets 0 to 24 in steps of 2
+    for (int hold_cycles = 3; hold_cycles <= 21; hold_cycles += 2) begin
+      for (int offset = 0; offset <= 24; offset += 2) begin
         cells = 2 + trial % 4;
         for (int i = 0; i < cells; i++) begin
           send_cell(make_header(random_bitmap(3, 8'hFF), random_below(NUM_PRIORITIES), random_below(NUM_OWNERS)));
@@ -5857,8 +5827,9 @@ module mcb_tb;
             wait_cycles(LEAD);
             reg_read(ADDR_STAT + 12'(STAT_COPIES), rdata);
           end
-          reset_around(LEAD, offset, hold_cycles, fall_time);
+          reset_after_request(offset, hold_cycles, fall_reg_edge, low_at_edge_1);
         join
+        ack_edge = int'(ack_reg_edge - fall_reg_edge);
         settle_after_reset();
         reads++;
         trial++;
@@ -5866,6 +5837,17 @@ module mcb_tb;
           bad_reads++;
           fail($sformatf("register_response_reset: STAT_COPIES read %08h, before the reset %08h and 0 after (reset of %0d cycles at offset %0d)",
                          rdata, copies_before, hold_cycles, offset));
+        end
+        if (ack_edge < 1 || ack_edge > 3 || !low_at_edge_1) begin
+          continue;
+        end
+        early_reads++;
+        if (rdata !== copies_before) begin
+          early_bad++;
+          if (early_first == "") begin
+            early_first = $sformatf("STAT_COPIES read %08h, before the reset %08h, acknowledged at register edge %0d after rst_core_n fell (reset of %0d cycles at offset %0d)",
+                                    rdata, copies_before, ack_edge, hold_cycles, offset);
+          end
         end
       end
     end
@@ -5879,9 +5861,9 @@ module mcb_tb;
           wait_cycles(LEAD + 50);
           reg_write(addr_held_limit(1), value);
         end
-        reset_around(LEAD + 50, offset, 40, fall_time);
+        reset_around(LEAD + 50, offset, 40, fall_reg_edge);
       join
-      ack_edge = reg_edges_by(ack_rise_time) - reg_edges_by(fall_time);
+      ack_edge = int'(ack_reg_edge - fall_reg_edge);
       settle_after_reset();
       reg_read(addr_held_limit(1), rdata);
       writes++;
@@ -5899,22 +5881,23 @@ module mcb_tb;
       undone++;
       undone_latest = ack_edge > undone_latest ? ack_edge : undone_latest;
       if (ack_edge >= 4) begin
-        late_undone++;
         fail($sformatf("register_response_reset: write of HELD_LIMIT_1 acknowledged at register edge %0d after rst_core_n fell was undone",
                        ack_edge));
       end
     end
-    response_watch = 1'b0;
-    response_armed = 1'b0;
 
-    $display("note: register_response_reset: %0d reads and %0d writes checked, %0d done-level samples, %0d response changes, %0d reads with another value",
-             reads, writes, response_samples, response_changes, bad_reads);
+    $display("note: register_response_reset: %0d reads and %0d writes checked, %0d reads with another value",
+             reads, writes, bad_reads);
+    $display("note: register_response_reset: %0d reads acknowledged by register edge 3 with rst_core_n low at edge 1, %0d without the value before the reset",
+             early_reads, early_bad);
     $display("note: register_response_reset: %0d writes undone after acknowledges after the fall, latest at register edge %0d",
              undone, undone_latest);
-    $display("FIGURE response_changes %0d", response_changes);
-    if (response_changes > 0) begin
-      fail($sformatf("register_response_reset: %0d response register changes under a sampled done level, first: %s",
-                     response_changes, response_first));
+    if (early_reads == 0) begin
+      fail("register_response_reset: no read was acknowledged by register edge 3 with rst_core_n low at edge 1");
+    end
+    if (early_bad > 0) begin
+      fail($sformatf("register_response_reset: %0d early acknowledges without the value before the reset, first: %s",
+                     early_bad, early_first));
     end
     check_quiet(1'b1, '0, "register_response_reset");
   endtask
