@@ -278,24 +278,24 @@ V2    D3. A list steps at most once in four cycles,     serious   Open after fiv
                                                                   priority to 667 cells and uniform multicast to
                                                                   928. A third reserved pair gives 1,000 cells on
                                                                   one priority and 982 under uniform multicast,
-                                                                  but 870 after the pause of V3. Four sub-lists
+                                                                  but 871 after the pause of V3. Four sub-lists
                                                                   per priority, taken in turn, meet every limit
                                                                   (1,000 cells and 3,000 copies on one priority,
-                                                                  987 cells after the pause), but hold 48 more
+                                                                  986 cells after the pause), but hold 48 more
                                                                   pairs and need about 3,700 flip-flops, three
                                                                   times the room that the fixed outline leaves.
                                                                   None was built.
 V3    D3 with S6 and D1. After output 0 is paused on    serious   Fixed by D13. The review proposed precedence for  ``pause_recovery``
       every priority for 20,000 cycles under full                 the reader whose head is the release pointer,     (failed with 915 cells
-      uniform multicast, reader 0 stands about 500                and one descriptor read stepping both halves of   and 2,742 copies per
+      uniform multicast, reader 0 stands about 450                and one descriptor read stepping both halves of   and 2,742 copies per
       cells behind, loses one bank cycle in four to               a pair for a reader not destined for the second.  1,000 cycles, passes
                                                                   The cycle model showed that the per-reader step   with 989 and 2,935
                                                                   parts the readers of every grant (817 cells       after D13)
                                                                   under uniform multicast), so D13 steps the whole
                                                                   grant or none. Precedence was not needed.
       the other seven, and never catches up. The
-      specification's cycle model gives 894.6 cells
-      and 2,684 copies per 1,000 cycles for as long
+      specification's cycle model gives 898.0 cells
+      and 2,694 copies per 1,000 cycles for as long
       as full load lasts.
 V4    C1. The copies would load from the first stage    serious   C1 was not made. Fixed by D7, which keeps         crossings check
       of the valid-flag synchronizer, about 250 um                ``mcb_sync`` whole, loads one register per
@@ -324,7 +324,7 @@ on one priority and meet the other limits, as row V2 gives. For V3 the pair
 step as proposed here splits the readers of every grant and lowers uniform
 multicast to 817 cells, while a pair step taken only when no reader of the
 grant is destined for the second half meets the limits after the pause
-(983.9 cells, 2,923.9 copies) and leaves uniform multicast unchanged. Row
+(982.4 cells, 2,926.2 copies) and leaves uniform multicast unchanged. Row
 D13 builds that pair step in the RTL.
 
 The four bench runs were written from these failing cases and run on the

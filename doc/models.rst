@@ -150,29 +150,29 @@ before it.
 ==================================  ================  =====  ================  =====
 Window                              RTL               Held   Before            Held
 ==================================  ================  =====  ================  =====
-Paused, cycles 2,000 to 22,000      47.0 / 131.5      1,002  47.0 / 131.5      1,002
-Full load, cycles 22,000 to 42,000  983.9 / 2,923.9   623    894.6 / 2,684.0   989
-80% load, cycles 42,000 to 52,000   792.5 / 2,468.7   11     791.1 / 2,407.7   221
-Full load, cycles 52,000 to 62,000  992.8 / 2,895.3   298    989.2 / 2,893.8   573
+Paused, cycles 2,000 to 22,000      42.9 / 120.5      915    42.9 / 120.5      915
+Full load, cycles 22,000 to 42,000  982.4 / 2,926.2   480    898.0 / 2,693.7   850
+80% load, cycles 42,000 to 52,000   795.4 / 2,458.6   10     793.8 / 2,416.9   46
+Full load, cycles 52,000 to 62,000  992.6 / 2,893.2   304    992.5 / 2,895.8   491
 ==================================  ================  =====  ================  =====
 
-While the output is paused, both classes reach their held limit of 496 and
+While the output is paused, both classes reach their held limit of 416 and
 the ingress stops. When the pause is lifted, reader 0 stands behind every
-held cell, about 500 in each class. On those lists it is alone in its
+held cell, about 450 in each class. On those lists it is alone in its
 grants, and it steps two cells for one read whenever it is not destined for
 the half-1 cell, five times in eight. The cells that it passes leave the
-store by the pair release, 1,557 times up to cycle 42,000 on seed 1. The
-block then writes about 984 cells and sends 2,924 copies per 1,000 cycles
-with the input at full rate, and the held count is at most 623 cells at
+store by the pair release, 1,500 times up to cycle 42,000 on seed 1. The
+block then writes about 982 cells and sends 2,926 copies per 1,000 cycles
+with the input at full rate, and the held count is at most 480 cells at
 cycle 42,000.
 
 Before the pair step, reader 0 could step at most one cell per cycle, the
 same as the input, and it lost cycles to bank conflicts with the other seven
 readers, whose requests no longer merged with its own. The block ran at
-about 895 cells per 1,000 cycles with the store full for as long as the
-input stayed at full rate, and reader 0 caught up only once the offered load
-fell below that rate. With the literal rule and the pair step, the last
-window reaches 910.9 cells on seed 1.
+about 898 cells per 1,000 cycles with both classes at their held limits for
+as long as the input stayed at full rate, and reader 0 caught up only once
+the offered load fell below that rate. With the literal rule and the pair
+step, the last window reaches 908.5 cells on seed 1.
 
 2.4 Limits of the cycle model
 =============================
@@ -270,8 +270,10 @@ reserved pairs add ``--reserved-pairs 3`` to that, and the sub-list rows add
 ``--sub-lists K``.
 
 The options that keep more pairs lower ``HELD_LIMIT`` by the same rule as the
-Moccasin-MCB Specification, section 5.2, to 1,024 / L less half the cells of
-the open and reserved pairs, rounded down to a multiple of 8. The trace of
+Moccasin-MCB Specification, section 5.2, to 1,024 less the cells that the
+lists keep outside the held counts, divided by L, less 72 cells of overshoot,
+rounded down to a multiple of 8. Each list keeps its open and reserved pairs
+and the half-0 slot of the pair at its release point. The trace of
 such an option begins with a write of ``HELD_LIMIT`` for each class, as a
 bench would set it, because the checker starts from the reset value.
 
@@ -349,57 +351,59 @@ window, and the highest held count at cycle 42,000.
 ================================================  ============  ===============  ===============  ===============  ====
 Read side                                         Paused        Full load        80% load         Full load        Held
 ================================================  ============  ===============  ===============  ===============  ====
-RTL, pair step per grant                          47.0 / 131.5  983.9 / 2,923.9  792.5 / 2,468.7  992.8 / 2,895.3  623
-Before the pair step                              47.0 / 131.5  894.6 / 2,684.0  791.1 / 2,407.7  989.2 / 2,893.8  989
-Pair step per reader                              49.0 / 130.7  809.0 / 2,443.3  774.1 / 2,328.0  813.4 / 2,440.0  132
-2 in flight                                       49.5 / 132.4  950.2 / 2,848.2  789.0 / 2,410.0  987.3 / 2,957.7  973
-4 in flight                                       49.6 / 132.3  938.7 / 2,816.7  791.1 / 2,411.3  986.7 / 2,958.9  975
-2 in flight, no pair step                         49.5 / 132.4  905.0 / 2,715.2  792.9 / 2,414.7  987.5 / 2,954.1  990
-4 in flight, no pair step                         49.6 / 132.3  910.7 / 2,729.7  791.4 / 2,413.4  987.7 / 2,959.5  988
-Precedence                                        47.0 / 131.5  988.1 / 2,897.0  792.7 / 2,551.2  993.8 / 2,895.0  586
-Precedence, no pair step                          47.0 / 131.5  977.0 / 2,815.3  792.7 / 2,645.4  991.8 / 2,896.2  931
-Precedence, per reader                            49.2 / 131.6  834.2 / 2,519.6  781.6 / 2,348.0  847.2 / 2,536.7  26
-2 in flight, precedence                           49.5 / 132.4  971.6 / 2,875.2  791.5 / 2,501.1  988.9 / 2,955.6  433
-2 in flight, precedence, reader                   46.2 / 132.6  873.0 / 2,584.6  776.1 / 2,476.4  929.6 / 2,719.5  530
-Pair after next, 2 in flight                      49.2 / 129.2  913.2 / 2,754.4  772.3 / 2,325.4  928.5 / 2,784.3  204
-Pair after next, 3 in flight                      49.1 / 129.1  885.6 / 2,670.0  771.8 / 2,326.0  931.1 / 2,792.7  244
-Pair after next, 4 in flight                      49.2 / 129.5  853.7 / 2,574.0  772.8 / 2,329.4  931.0 / 2,791.8  350
-Pair after next, 2 in flight, no pair step        49.2 / 129.2  888.6 / 2,673.2  772.7 / 2,340.2  931.9 / 2,795.1  549
-Pair after next, 3 in flight, no pair step        49.1 / 129.1  881.6 / 2,655.5  772.6 / 2,333.8  930.5 / 2,790.0  422
-Pair after next, 4 in flight, no pair step        49.2 / 129.5  881.4 / 2,658.2  773.6 / 2,329.4  931.3 / 2,793.0  318
-Three reserved pairs, 4 in flight                 48.7 / 130.1  869.6 / 2,608.1  785.4 / 2,390.6  980.7 / 2,941.8  963
-Three reserved pairs, 4 in flight, no pair step   48.7 / 130.1  905.9 / 2,715.7  781.4 / 2,382.3  982.8 / 2,947.5  950
-2 sub-lists                                       48.1 / 129.8  986.0 / 2,962.3  789.7 / 2,393.5  993.3 / 2,962.2  495
-4 sub-lists                                       47.0 / 124.4  986.8 / 2,969.5  789.6 / 2,386.9  994.4 / 2,981.7  440
-2 sub-lists, no pair step                         48.1 / 129.8  919.2 / 2,757.1  791.9 / 2,413.4  994.2 / 2,964.6  963
-4 sub-lists, no pair step                         47.0 / 124.4  910.2 / 2,728.0  795.3 / 2,419.9  994.7 / 2,982.6  903
+RTL, pair step per grant                          42.9 / 120.5  982.4 / 2,926.2  795.4 / 2,458.6  992.6 / 2,893.2  480
+Before the pair step                              42.9 / 120.5  898.0 / 2,693.7  793.8 / 2,416.9  992.5 / 2,895.8  850
+Pair step per reader                              43.9 / 117.4  811.0 / 2,445.3  781.6 / 2,350.1  816.8 / 2,447.4  77
+2 in flight                                       45.1 / 119.5  951.2 / 2,854.1  787.9 / 2,396.7  989.0 / 2,957.1  835
+4 in flight                                       45.1 / 119.1  941.9 / 2,824.8  794.0 / 2,414.5  988.4 / 2,964.6  832
+2 in flight, no pair step                         45.1 / 119.5  910.0 / 2,731.7  791.8 / 2,407.3  988.0 / 2,956.5  839
+4 in flight, no pair step                         45.1 / 119.1  909.7 / 2,728.6  794.0 / 2,413.4  987.4 / 2,959.2  837
+Precedence                                        42.9 / 120.5  986.4 / 2,904.3  796.9 / 2,531.7  993.3 / 2,898.3  514
+Precedence, no pair step                          42.9 / 120.5  974.7 / 2,831.9  795.9 / 2,604.9  992.2 / 2,890.8  826
+Precedence, per reader                            44.7 / 120.1  832.9 / 2,513.1  785.0 / 2,357.3  847.9 / 2,539.2  25
+2 in flight, precedence                           45.1 / 119.5  972.8 / 2,882.4  797.9 / 2,498.7  986.7 / 2,955.3  363
+2 in flight, precedence, reader                   42.2 / 120.3  879.0 / 2,600.2  788.0 / 2,480.2  928.5 / 2,725.8  457
+Pair after next, 2 in flight                      44.1 / 116.8  911.9 / 2,750.8  775.4 / 2,327.4  929.6 / 2,788.2  88
+Pair after next, 3 in flight                      44.0 / 116.6  889.2 / 2,683.1  776.4 / 2,331.6  929.8 / 2,789.1  85
+Pair after next, 4 in flight                      44.0 / 116.6  861.8 / 2,601.5  776.3 / 2,333.6  926.7 / 2,779.8  145
+Pair after next, 2 in flight, no pair step        44.1 / 116.8  891.1 / 2,682.4  777.1 / 2,345.3  929.6 / 2,788.5  399
+Pair after next, 3 in flight, no pair step        44.0 / 116.6  889.2 / 2,678.7  777.7 / 2,340.5  931.1 / 2,793.6  242
+Pair after next, 4 in flight, no pair step        44.0 / 116.6  883.8 / 2,663.7  777.0 / 2,338.0  929.1 / 2,787.6  196
+Three reserved pairs, 4 in flight                 43.8 / 115.6  870.6 / 2,613.6  790.3 / 2,401.7  982.3 / 2,946.0  809
+Three reserved pairs, 4 in flight, no pair step   43.8 / 115.6  903.9 / 2,711.8  789.5 / 2,399.3  985.1 / 2,954.4  808
+2 sub-lists                                       43.4 / 115.5  984.9 / 2,954.4  797.4 / 2,422.2  993.4 / 2,957.7  409
+4 sub-lists                                       39.4 / 103.8  986.4 / 2,967.5  796.9 / 2,407.2  995.0 / 2,983.5  372
+2 sub-lists, no pair step                         43.4 / 115.5  921.1 / 2,764.6  792.3 / 2,409.0  992.8 / 2,954.4  808
+4 sub-lists, no pair step                         39.4 / 103.8  918.0 / 2,755.3  789.8 / 2,397.1  994.2 / 2,981.4  723
 ================================================  ============  ===============  ===============  ===============  ====
 
-The ten read sides that this section gave before the pair step became the
-default give the same figures as then, so the pair release as section 4.5
-states it changes none of them. The rows with steps in flight on top of the
-pair step are new.
+The runs use the reset values of the Moccasin-MCB Specification, section
+5.2, with ``LIMIT`` at 80 and ``HELD_LIMIT`` at 416, or at the lower value of
+each option given at the end of this section. The rates of the first table
+are the same as with the earlier values of 64 and 496. The long pause now
+leaves about 450 cells of each class behind reader 0, in place of 500.
 
-Precedence without the pair step lets reader 0 win its bank in 0.99 of all
-cycles in place of 0.90 (seed 1), so the block writes 977 cells, but the
-other readers then lose the bank to it and the copies stay 35 below the
+Precedence without the pair step lets reader 0 win its bank in 0.98 of all
+cycles in place of 0.91 (seed 1), so the block writes 975 cells, but the
+other readers then lose the bank to it and the copies stay 18 below the
 limit. The pair step per grant reaches the limits in every window with or
 without precedence. A pair step squashes the later steps of its reader, and
 steps in flight on top of the pair step do worse after the pause than the
-pair step alone. Two steps fall 1.8 copies short of the limit in the first
-full-load window. Under the rule ``reader`` the pause run fails as under
-uniform multicast.
+pair step alone. In the first full-load window two steps just meet the
+limits, with 951.2 cells and 2,854.1 copies, and four steps fall short with
+941.9 cells and 2,824.8 copies. Under the rule ``reader`` the pause run
+fails as under uniform multicast.
 
 No row of the pair after next meets the limits after the pause, and with the
 pair step it does worse than steps in flight alone. Predictions that reach
 two pairs ahead lose more requests at each pair step. In a count on seed 1,
-2,835 of the 23,936 grants of the first full-load window had every reader
-squashed, against 1,434 with four steps in flight alone. Such a grant still
+2,789 of the 23,925 grants of the first full-load window had every reader
+squashed, against 1,370 with four steps in flight alone. Such a grant still
 reads its cell bank and holds back the writes of that bank, so three
-reserved pairs write 869.6 cells in that window, and 905.9 without the pair
+reserved pairs write 870.6 cells in that window, and 903.9 without the pair
 step. Sub-lists squash nothing at a pair step, and two or four of them with
 the pair step meet the limits in every window. Without the pair step they
-fall to 919.2 and 910.2 cells after the pause, near the 894.6 of the read
+fall to 921.1 and 918.0 cells after the pause, near the 898.0 of the read
 side before the pair step.
 
 The model stops with an error when no reader steps and no cell is written
@@ -414,7 +418,7 @@ stepped, the bank was read in every cycle, and the writes waiting for it
 stopped the visibility FIFO. A squashed request still competes for its bank,
 so steps in flight alone can lock in the same way. The run of that trace
 with ``--in-flight 4 --pair-step reader`` stopped with the same error on
-four of eight seeds, though not on the seed that the trace uses. No run of
+three of eight seeds, though not on the seed that the trace uses. No run of
 the tables stopped.
 
 The model leaves out the timing and the hardware of the fixes for V2.
@@ -446,19 +450,20 @@ priority picks the sub-list of the next cell, admission chooses among 8K
 tails, and the list field of the requests, grants and visibility FIFO widens
 by log2 K bits. The table below gives the flip-flops and cell area that each
 option adds, at about 0.32 µm² of ASAP7 cell area for each scan flip-flop
-with its logic, and the open and reserved pairs that the lists hold, with
-the ``HELD_LIMIT`` that follows at L = 2.
+with its logic, the open and reserved pairs that the lists hold, the cells
+that the lists keep outside the held counts, and the ``HELD_LIMIT`` that
+follows at L = 2.
 
-=================================  ==========  ==========  =====  ==========
-Read side                          Flip-flops  Area (µm²)  Pairs  HELD_LIMIT
-=================================  ==========  ==========  =====  ==========
-RTL                                none        none        16     496
-Pair after next, 2 or 3 in flight  2,320       742         24     488
-Pair after next, 4 in flight       2,384       763         24     488
-Three reserved pairs, 4 in flight  2,464       788         32     480
-2 sub-lists                        1,452       465         32     480
-4 sub-lists                        3,736       1,196       64     448
-=================================  ==========  ==========  =====  ==========
+=================================  ==========  ==========  =====  =====  ==========
+Read side                          Flip-flops  Area (µm²)  Pairs  Kept   HELD_LIMIT
+=================================  ==========  ==========  =====  =====  ==========
+RTL                                none        none        16     40     416
+Pair after next, 2 or 3 in flight  2,320       742         24     56     408
+Pair after next, 4 in flight       2,384       763         24     56     408
+Three reserved pairs, 4 in flight  2,464       788         32     72     400
+2 sub-lists                        1,452       465         32     80     400
+4 sub-lists                        3,736       1,196       64     160    360
+=================================  ==========  ==========  =====  =====  ==========
 
 The outline is fixed, and the starting utilization must stay within 50 to
 54% of the core area of 42,042.7 µm² (Moccasin-MCB Specification, section

@@ -1388,9 +1388,9 @@ Copies per 1,000 cycles             >= 2,850    3,000 offered   2,898.0         
 First-copy latency (cycles)         <= 11       9               9                  9
 Pause stop (cycles)                 <= 6        6 at most       not modeled        5
 Single priority, cells per 1,000    none        250 to 500      250.0              250
-Cells and copies per 1,000 after a  none                        983.9 / 2,923.9    989 / 2,935
+Cells and copies per 1,000 after a  none                        982.4 / 2,926.2    989 / 2,935
 pause of 20,000 cycles, full load
-Same, then at 80% load              none        800 offered     792.5 / 2,468.7    not run
+Same, then at 80% load              none        800 offered     795.4 / 2,458.6    not run
 ==================================  ==========  ==============  =================  ==========
 
 Under endless full load the copies run about 3% under three times the cells
@@ -1403,12 +1403,12 @@ measured behaviour of the design and stays within the 5% that the
 requirements allow for bank conflicts.
 
 After output 0 has been paused on every priority for 20,000 cycles, with
-the ingress obeying the pause requests, the store is full. Reader 0 then
-stands behind about 500 held cells of each class and its requests no longer
-merge with those of the other readers. Alone in its grants, it takes a pair
+the ingress obeying the pause requests, both classes are at their held
+limits. Reader 0 then stands behind about 450 held cells of each class and
+its requests no longer merge with those of the other readers. Alone in its grants, it takes a pair
 step whenever it is not destined for the half-1 cell, five times in eight,
 so it steps faster than the input and catches up while the input stays at
-full rate. Without the pair step the block ran at about 895 cells per 1,000
+full rate. Without the pair step the block ran at about 898 cells per 1,000
 cycles for as long as full load lasted (915 cells and 2,742 copies on the
 bench), and caught up only once the offered load fell (Moccasin-MCB Design
 Review, row V3). The cycle model and its results are described in Moccasin-MCB
@@ -1481,7 +1481,7 @@ Macros                                   8           section 8.2
 =======================================  ==========  ============================
 
 At L = 2 the register resets are ``CONFIG`` = 2, ``PRIO_CLASS`` field p = p
-mod 2 and ``HELD_LIMIT_c`` = 496, as listed in the Moccasin-MCB Interface
+mod 2 and ``HELD_LIMIT_c`` = 416, as listed in the Moccasin-MCB Interface
 Specification, section 7. The outline of section 8 is recomputed from the
 synthesized area of the chosen L before it is fixed.
 

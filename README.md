@@ -173,9 +173,9 @@ Open:
   in flight and release-pointer precedence reach at most 500 cells on one
   priority. The pair after next in the half-0 next field reaches 667 with
   two reserved pairs per list, and 1,000 with three, but then misses the
-  limits after the long pause (870 cells). Four sub-lists per priority,
+  limits after the long pause (871 cells). Four sub-lists per priority,
   taken in turn, meet every limit (1,000 cells and 3,000 copies on one
-  priority, 987 cells after the pause), but need about 3,700 flip-flops,
+  priority, 986 cells after the pause), but need about 3,700 flip-flops,
   at least 1,200 um2, where the fixed outline leaves about 380 um2 below
   the 54% band, so none was built.
 - The ECO route's first attempt still stops on a pin without access point,
