@@ -219,6 +219,35 @@ D13   Fault V3. After output 0 is paused on every       serious   A grant of a h
                                                                   Uniform multicast is unchanged (994 cells, 2,902
                                                                   copies), because readers that merge almost
                                                                   always include one destined for the half-1 cell.
+D14   Output 0 paused on priority 0 and output 1 on     serious   ``LIMIT`` resets to 80, so 32 cells of headroom   ``headroom_rate``
+      priority 1. Owner 0 at 47 cells of class 0, then            cover what one 100 Gb/s port sends while its
+      class 1 reaches its held limit and 64 beats go              change waits behind 63 other beats (at most 26
+      out with owner 0 first. Owner 0 sends at                    cells, and 2 in the write port, Moccasin-MCB
+      0.37 cells per cycle, its XOFF change waits                 Specification, section 5.2). Cost: an owner
+      behind 63 beats, and its occupancy reaches                  can hold 16 more cells of a class before its
+      ``LIMIT`` of 64 first. Its next cell waits in               cell waits; the held limits still bound the
+      admission and the write bus takes no cell for               store.
+      1,451 cycles while other owners' class 0 is in
+      XON for unpaused outputs.
+D15   Output 0 paused on every priority. Lists 0, 2,    serious   ``HELD_LIMIT`` resets to (1,024 - 40) / L less    ``held_store``
+      4 and 6 take class 0 to its held limit of 496,              72, rounded down to a multiple of 8 (416 at L =
+      lists 1, 3, 5 and 7 take class 1. The store                 2). Each list keeps up to five cells outside the
+      runs out of pairs with ``HELD_1`` at 491, every             held counts, and a held count passes its limit
+      owner in XON for class 1, and the next class-1              by up to 72 cells while its beats go out
+      cell waits with ``wr_ready`` low. A list keeps              (section 5.2). Cost: 80 fewer cells per class
+      five cells outside the held counts, not four,               for one paused output.
+      and a held count passes its limit by the cells
+      taken while its 64 beats go out.
+D16   A read of ``STAT_COPIES`` whose done level a      serious   A flag beside the done level records that the     ``register_response_reset``
+      core reset clears one core cycle after it rises,            request has had one, is kept through a core
+      with a ``clk_reg`` edge inside that cycle. The              reset, and clears when the request falls. While
+      register side goes on and loads ``reg_rdata``,              it is set the response register keeps its data,
+      while a short reset lets the core perform the               so an access performed again after the reset
+      read again and reload the response register                 does not reload it (section 6.4). Cost: one
+      before that load. The acknowledge at register               flip-flop. A read answered just before the reset
+      edge 3 carried the value after the reset, and               and acknowledged later returns the value it read
+      with unrelated clocks the 32 bits can be taken              then.
+      in transition.
 ====  ================================================  ========  ================================================  ========================
 
 Under uniform multicast the cost of D1 and D3 falls within the margin. Eight
