@@ -185,30 +185,14 @@ dict for {name time} $arrival {
 }
 puts "trim: $early early port registers under [dict size $leaf_registers] leaves"
 
-proc arrival_ps {register} {
-    return [get_property [get_pins "$register/[dict get $::clock_pin $register]"] arrival_max_rise]
-}
-
-set delayed_leaves 0
-dict for {leaf_name early_registers} $leaf_registers {
-    set leaf [$block findInst $leaf_name]
-    set registers {}
-    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-        set name [[$iterm getInst] getName]
-        if {[dict exists $port_registers $name] && [dict exists $arrival $name]} {
-            lappend registers $name
-        }
-    }
-    set first [lindex $registers 0]
-    set last  [lindex $registers 0]
-    foreach name $registers {
-        if {[dict get $arrival $name] < [dict get $arrival $first]} { set first $name }
-        if {[dict get $arrival $name] > [dict get $arrival $last]}  { set last $name }
-    }
-    set earliest [dict get $arrival $first]
-    set want  [expr {$clock_mean - $leaf_early - $earliest}]
-    set room  [expr {$clock_mean + $leaf_early - [dict get $arrival $last]}]
-    set start [arrival_ps $first]
+# The leaf gets a delay buffer ahead of it, the candidate that adds the
+# least that brings its earliest sink the wanted amount later while its
+# latest moves no more than room and its clock slew stays under 60 ps. The
+# sinks are clock pin names, earliest first.
+proc delay_leaf {leaf_name first want room tag} {
+    global block db delayed_leaves
+    set leaf  [$block findInst $leaf_name]
+    set start [get_property [get_pins $first] arrival_max_rise]
 
     # The tree's cells and nets are dont_touch for the resizer, not for this.
     set input [$leaf findITerm A]
@@ -235,7 +219,7 @@ dict for {leaf_name early_registers} $leaf_registers {
         set master [$db findMaster $candidate]
         if {$master eq "NULL"} continue
         $buffer swapMaster $master
-        set shift [expr {[arrival_ps $first] - $start}]
+        set shift [expr {[get_property [get_pins $first] arrival_max_rise] - $start}]
         set slew [get_property [get_pins "$leaf_name/A"] slew_max]
         if {$slew > 60.0 || $shift > $room} continue
         if {$best eq "" || ([lindex $best 1] < $want && $shift > [lindex $best 1]) ||
@@ -252,16 +236,37 @@ dict for {leaf_name early_registers} $leaf_registers {
         odb::dbNet_destroy $net
         $leaf setDoNotTouch $leaf_kept
         $feed setDoNotTouch $feed_kept
-        puts [format "trim: leaf %s left as it is, no delay cell keeps its clock slew under 60 ps and its latest port register within %.1f ps" \
-            $leaf_name $room]
-        continue
+        puts [format "trim: leaf %s left as it is, no delay cell keeps its clock slew under 60 ps and its latest %s within %.1f ps" \
+            $leaf_name $tag $room]
+        return
     }
     $buffer swapMaster [$db findMaster [lindex $best 0]]
     foreach object [list $leaf $buffer] { $object setDoNotTouch $leaf_kept }
     foreach object [list $feed $net] { $object setDoNotTouch $feed_kept }
-    puts [format "trim: leaf %s, %d port registers, earliest %.1f ps, %s adds %.1f ps (wanted %.1f, room %.1f)" \
-        $leaf_name [llength $registers] $earliest [lindex $best 0] [lindex $best 1] $want $room]
+    puts [format "trim: leaf %s, earliest %s %.1f ps, %s adds %.1f ps (wanted %.1f, room %.1f)" \
+        $leaf_name $tag $start [lindex $best 0] [lindex $best 1] $want $room]
     incr delayed_leaves
+}
+
+set delayed_leaves 0
+dict for {leaf_name early_registers} $leaf_registers {
+    set leaf [$block findInst $leaf_name]
+    set registers {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[dict exists $port_registers $name] && [dict exists $arrival $name]} {
+            lappend registers $name
+        }
+    }
+    set first [lindex $registers 0]
+    set last  [lindex $registers 0]
+    foreach name $registers {
+        if {[dict get $arrival $name] < [dict get $arrival $first]} { set first $name }
+        if {[dict get $arrival $name] > [dict get $arrival $last]}  { set last $name }
+    }
+    set want [expr {$clock_mean - $leaf_early - [dict get $arrival $first]}]
+    set room [expr {$clock_mean + $leaf_early - [dict get $arrival $last]}]
+    delay_leaf $leaf_name "$first/[dict get $clock_pin $first]" $want $room "port register"
 }
 puts "trim: $delayed_leaves leaves delayed"
 report_state leaf_delay
@@ -399,6 +404,117 @@ dict for {net_name loads} $far_loads {
 }
 puts "trim: $late_repeaters late branches repeated"
 report_state late_branch
+
+# ------------------------------------------------------------------------------
+# Late stages and early leaves of the nominal sinks
+# ------------------------------------------------------------------------------
+# The group stage brings each branch to its offset with BUFx2 stages ahead
+# of its head, on placement estimates. On the routed wires a nominal sink
+# can still come after late_limit, or so early that the skew passes 80 ps.
+# A late sink behind such a stage loses the stage nearest to it, when every
+# sink behind that stage then stays at or after early_limit. A leaf whose
+# sinks start before early_limit gets a delay buffer, as a port leaf above,
+# that keeps its latest sink within late_limit. early_limit leaves 10 ps of
+# the report's 80 with the latest sink at late_limit.
+set early_limit [expr {$late_limit - 70.0}]
+
+proc upstream {iterm} {
+    set found {}
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        lappend found $inst
+        set next [$inst findITerm A]
+        if {$next eq "NULL"} { set next [$inst findITerm CLK] }
+        if {$next eq "NULL"} break
+        set iterm $next
+    }
+    return $found
+}
+
+proc first_load {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+set behind     [dict create]
+set late_stage [dict create]
+foreach sink [nominal_sinks] {
+    set time [pin_arrival $sink]
+    set nearest ""
+    foreach inst [upstream $sink] {
+        if {![string match stage_* [$inst getName]]} continue
+        dict lappend behind [$inst getName] $time
+        if {$nearest eq ""} { set nearest $inst }
+    }
+    if {$time > $late_limit && $nearest ne ""} {
+        dict set late_stage [$nearest getName] $nearest
+    }
+}
+
+set removed_stages 0
+dict for {name inst} $late_stage {
+    set in   [[$inst findITerm A] getNet]
+    set out  [[$inst findITerm Y] getNet]
+    set gain [expr {[pin_arrival [first_load $out]] - [pin_arrival [$inst findITerm A]]}]
+    set earliest [tcl::mathfunc::min {*}[dict get $behind $name]]
+    if {$earliest - $gain < $early_limit} {
+        puts [format "trim: stage %s kept, its earliest sink %.1f ps less %.1f ps comes before %.1f ps" \
+            $name $earliest $gain $early_limit]
+        continue
+    }
+    set in_kept [$in isDoNotTouch]
+    $in setDoNotTouch 0
+    foreach iterm [$out getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set load_kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $in
+        $load setDoNotTouch $load_kept
+    }
+    $in setDoNotTouch $in_kept
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    puts [format "trim: stage %s removed, %.1f ps earlier for %d sinks from %.1f ps" \
+        $name $gain [llength [dict get $behind $name]] $earliest]
+    incr removed_stages
+}
+puts "trim: $removed_stages late stages removed"
+
+set early_leaves [dict create]
+foreach sink [nominal_sinks] {
+    if {[pin_arrival $sink] >= $early_limit} continue
+    set driver [[$sink getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+    dict set early_leaves [[$driver getInst] getName] [$sink getNet]
+}
+dict for {leaf_name net} $early_leaves {
+    set times {}
+    set first ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set time [pin_arrival $iterm]
+        lappend times $time
+        if {$first eq "" || $time < [pin_arrival $first]} { set first $iterm }
+    }
+    set earliest [tcl::mathfunc::min {*}$times]
+    set room [expr {$late_limit - [tcl::mathfunc::max {*}$times]}]
+    if {$room <= 0} {
+        puts [format "trim: leaf %s left as it is, its latest sink is after %.1f ps" $leaf_name $late_limit]
+        continue
+    }
+    delay_leaf $leaf_name "[[$first getInst] getName]/[[$first getMTerm] getName]" \
+        [expr {$early_limit - $earliest}] $room "sink"
+}
+puts "trim: $delayed_leaves leaves delayed in all"
+report_state nominal_balance
 
 # ------------------------------------------------------------------------------
 # Setup: threshold swaps alone
