@@ -79,7 +79,7 @@ class Config:
     classes: int = 2
     xoff: int = 48
     xon: int = 32
-    limit: int = 80
+    limit: int = 96
     held_limit: int = -1
     obey_xoff: bool = False
     single_priority: int = -1

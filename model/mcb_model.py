@@ -89,7 +89,7 @@ class BufferModel:
         self.thresholds = {
             "xoff": [48] * classes,
             "xon": [32] * classes,
-            "limit": [80] * classes,
+            "limit": [96] * classes,
             "held_limit": [default_held_limit(classes)] * classes,
         }
         self.occupancy = [[0] * classes for _ in range(NUM_OWNERS)]

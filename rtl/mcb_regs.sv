@@ -45,7 +45,7 @@ module mcb_regs #(
   localparam logic [31:0] BLOCK_ID        = 32'h4D43_4201;
   localparam logic [10:0] XOFF_RESET      = 11'd48;
   localparam logic [10:0] XON_RESET       = 11'd32;
-  localparam logic [10:0] LIMIT_RESET     = 11'd80;
+  localparam logic [10:0] LIMIT_RESET     = 11'd96;
   localparam logic [10:0] HELD_RESET      = 11'((((1024 - 40) / NUM_CLASSES - 72) / 8) * 8);
   localparam logic [2:0]  LAST_CLASS      = 3'(NUM_CLASSES - 1);
 
