@@ -219,16 +219,16 @@ D13   Fault V3. After output 0 is paused on every       serious   A grant of a h
                                                                   Uniform multicast is unchanged (994 cells, 2,902
                                                                   copies), because readers that merge almost
                                                                   always include one destined for the half-1 cell.
-D14   Output 0 paused on priority 0 and output 1 on     serious   ``LIMIT`` resets to 80, so 32 cells of headroom   ``headroom_rate``
+D14   Output 0 paused on priority 0 and output 1 on     serious   ``LIMIT`` resets to 96, so 48 cells of headroom   ``headroom_rate``
       priority 1. Owner 0 at 47 cells of class 0, then            cover what one 100 Gb/s port sends while its
       class 1 reaches its held limit and 64 beats go              change waits behind 63 other beats (at most 26
-      out with owner 0 first. Owner 0 sends at                    cells, and 2 in the write port, Moccasin-MCB
-      0.37 cells per cycle, its XOFF change waits                 Specification, section 5.2). Cost: an owner
-      behind 63 beats, and its occupancy reaches                  can hold 16 more cells of a class before its
-      ``LIMIT`` of 64 first. Its next cell waits in               cell waits; the held limits still bound the
-      admission and the write bus takes no cell for               store.
-      1,451 cycles while other owners' class 0 is in
-      XON for unpaused outputs.
+      out with owner 0 first. Owner 0 sends at                    cells), 2 in the write port and a burst of 20
+      0.37 cells per cycle, its XOFF change waits                 cells, the pacing that the Moccasin-MCB
+      behind 63 beats, and its occupancy reaches                  Interface Specification, section 4, now asks of
+      ``LIMIT`` of 64 first. Its next cell waits in               the ingress (Moccasin-MCB Specification, section
+      admission and the write bus takes no cell for               5.2). Cost: an owner can hold 32 more cells of a
+      1,451 cycles while other owners' class 0 is in              class before its cell waits; the held limits
+      XON for unpaused outputs.                                   still bound the store.
 D15   Output 0 paused on every priority. Lists 0, 2,    serious   ``HELD_LIMIT`` resets to (1,024 - 40) / L less    ``held_store``
       4 and 6 take class 0 to its held limit of 496,              72, rounded down to a multiple of 8 (416 at L =
       lists 1, 3, 5 and 7 take class 1. The store                 2). Each list keeps up to five cells outside the
@@ -617,4 +617,35 @@ L5    The second release per grant was not sized.                     Section 4.
 L6    Wording of the visibility edge and of the step per read.        Sections 4 and 4.3.1 reworded
 L7    The new resolve and release-check logic was not set against     Section 9 names the check registers in the
       the budgets of section 9.                                       descriptor read budget
+====  ==============================================================  ==============================================
+
+
+===========================
+6 Review of rows D14 to D16
+===========================
+
+Rows D14 to D16 were worked through from the requirements, the Moccasin-MCB
+Specification and the Interface Specification first, and then against the
+RTL, with bench runs of cases written for the review and not kept. The
+review checked the edges of section 5.2 one by one, a change in the cycle of
+the owner's own beat, flapping held counts, two classes of one owner, the
+restating beats, the five cells that a list keeps outside the held counts
+over its list states, both classes past their limits at once, a PFC reset,
+and for D16 the response register, a request that could hang, undone writes
+and the register reset. These held. The findings and what became of them
+are listed below.
+
+====  ==============================================================  ==============================================
+ID    Finding                                                         Outcome
+====  ==============================================================  ==============================================
+L8    With ``LIMIT`` at 80, owner 0 of the D14 case that starts with  ``LIMIT`` resets to 96, and the Interface
+      a backlog of 12 cells, sent back to back and then at its port   Specification, section 4, bounds one owner on
+      rate, reached ``LIMIT`` and the bus stopped for 1,440 cycles.   the write bus to 0.368 n + 20 cells in any n
+      A port rate bounds the line, not the bus.                       cycles. ``headroom_rate`` runs such a burst.
+L9    "Obeys a beat" was not defined, and the counts of section 5.2   Interface section 4 defines it: from the cell
+      hold only for an ingress that reacts within one cycle.          accepted at edge b + 2 after the beat's edge b
+L10   The size table of section 11 gave the former held limits.       Restated with 416, 256, 168, 120 and 88
+L11   A read whose done level a core reset cut before any register    Interface section 8 states that such a read
+      edge sampled it is acknowledged long after the reset with the   can return the value from before the reset at
+      value from before it, which interface section 8 did not say.    any acknowledge edge
 ====  ==============================================================  ==============================================

@@ -175,6 +175,12 @@ Ports                   Clock           Budget    Left inside   Mode
 ``scan_out`` (out)
 ======================  ==============  ========  ============  =========
 
+The ingress arbiter that drives the write bus must obey each pause beat
+within one cycle and pace each owner to its port, at most 0.368 n + 20 cells
+of one owner in any n consecutive core cycles (Interface Specification,
+section 4). An owner sent faster can meet its ``LIMIT``, and its waiting
+cell then holds the whole bus until a credit.
+
 Header bits 31 to 17 of ``wr_header`` are reserved and unread, so they have
 no timing arc. The reset pins, ``scan_en`` and ``test_mode`` have no
 budget. Each reset pin is bounded to one core period (941.18 ps) up to its

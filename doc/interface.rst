@@ -179,6 +179,14 @@ of that owner, defined in the Moccasin-MCB Specification, section 5.2, when
 the beat was loaded. The ingress side keeps the state of the last beat of
 each owner.
 
+The ingress obeys a beat loaded at core edge b from the cell accepted at
+edge b + 2 on: no such cell is of a class that the beat puts in XOFF for its
+owner. The write bus must carry at most 0.368 n + 20 cells of one owner in
+any n consecutive core cycles, which is the rate of one 100 Gb/s port with a
+burst of 20 cells, for example a backlog sent after a stall of the bus. The
+reset values of ``XOFF`` and ``LIMIT`` are sized for that (Moccasin-MCB
+Specification, section 5.2), so such an ingress never meets ``LIMIT``.
+
 A beat is sent for an owner whose XOFF state has changed since its last beat,
 with owners served in round-robin order. A beat can restate a state that the
 ingress already holds, for example after a change and its reversal. After a core reset the first 64 beats, in
@@ -245,7 +253,7 @@ Address         Name              Access  Reset         Fields
 0x003           ``STATUS``        RO      0x0000_01F0   [9:0] free pairs
 0x010 + 4c      ``XOFF_c``        RW      48            [10:0] XOFF threshold of class c
 0x011 + 4c      ``XON_c``         RW      32            [10:0] XON threshold of class c
-0x012 + 4c      ``LIMIT_c``       RW      80            [10:0] admission limit of class c
+0x012 + 4c      ``LIMIT_c``       RW      96            [10:0] admission limit of class c
 0x013 + 4c      ``HELD_LIMIT_c``  RW      416           [10:0] held-cell limit of class c
 0x040           ``STAT_CELLS``    RW      0             [31:0] cells taken by admission
 0x041           ``STAT_COPIES``   RW      0             [31:0] copies sent on the read buses
@@ -306,9 +314,10 @@ Port              During a reset of its own domain               During a reset 
                   then is served.                                host repeats such a write. A later
                                                                  acknowledge follows an access performed
                                                                  after the reset, and a write may be
-                                                                 performed twice. A read answered just
-                                                                 before the reset and acknowledged later
-                                                                 returns the value it read then.
+                                                                 performed twice. A read whose request
+                                                                 was high when ``rst_core_n`` fell can
+                                                                 return the value from before the
+                                                                 reset, at any acknowledge edge.
 ================  =============================================  =============================================
 
 A core reset returns every register to its reset value. A register reset

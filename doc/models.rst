@@ -378,8 +378,10 @@ Three reserved pairs, 4 in flight, no pair step   43.8 / 115.6  903.9 / 2,711.8 
 ================================================  ============  ===============  ===============  ===============  ====
 
 The runs use the reset values of the Moccasin-MCB Specification, section
-5.2, with ``LIMIT`` at 80 and ``HELD_LIMIT`` at 416, or at the lower value of
-each option given at the end of this section. The rates of the first table
+5.2, with ``HELD_LIMIT`` at 416, or at the lower value of each option given
+at the end of this section, and ``LIMIT`` at 80. The present reset value of
+96 gives the same figures in the default run, because no owner reaches
+either. The rates of the first table
 are the same as with the earlier values of 64 and 496. The long pause now
 leaves about 450 cells of each class behind reader 0, in place of 500.
 

@@ -491,21 +491,25 @@ The reset values are derived as follows. An owner is one ingress port of
 cycle after a and counted at edge a + 2. Its owner's XOFF state changes at
 a + 3, the change flag is set at a + 4, and the beat is loaded at a + 5 when
 no other owner waits. A change waits behind at most 63 other owners' beats,
-so the beat is loaded by edge a + 68, and the ingress stops from the cycle
-after it. The owner therefore sends at most 26 cells (0.368 times 69
-cycles) after the cell that reaches ``XOFF``, and up to 2 more can wait in
-the write port. ``LIMIT`` of 80 less ``XOFF`` of 48 leaves 32 cells of
-headroom, which covers these 28, so an ingress that obeys every beat never
-meets ``LIMIT``. ``XON`` of 32 gives 16 cells of hysteresis. An owner that
-sends faster than its port can meet its limit, and its cell then waits in
-admission, which holds every later cell on the write bus.
+so the beat is loaded by edge a + 68, and an ingress that obeys it sends no
+cell against it that is accepted at edge a + 70 or later (Moccasin-MCB
+Interface Specification, section 4). At its port rate the owner therefore
+sends at most 26 cells (0.368 times 69 cycles) after the cell that reaches
+``XOFF``, up to 2 more can wait in the write port, and the interface allows
+a burst of 20 cells above the port rate. ``LIMIT`` of 96 less ``XOFF`` of 48
+leaves 48 cells of headroom, which covers these 48, so an ingress that
+obeys every beat and the rate of section 4 never meets ``LIMIT``. ``XON``
+of 32 gives 16 cells of hysteresis. An owner that sends more than that can
+meet its limit, and its cell then waits in admission, which holds every
+later cell on the write bus.
 
 A held count can pass ``HELD_LIMIT`` by the cells taken while the 64 beats
 of its class go out. The held count takes a charge at edge a + 2,
 ``held_full`` follows at a + 3 and the XOFF state at a + 4, so the last beat
 is loaded by edge a + 69. The bus takes at most one cell per cycle, which
-gives 70 cells accepted at edges a + 1 to a + 70, and the write port can
-hold 2 more, so a held count passes ``HELD_LIMIT`` by at most 72 cells.
+gives 70 cells accepted at edges a + 1 to a + 70 from an ingress that obeys
+the beats, and the write port can hold 2 more, so a held count passes
+``HELD_LIMIT`` by at most 72 cells. The bench measured 70.
 
 Each list keeps up to five cells of the store outside the held counts: its
 open pair, its reserved pair, and the half-0 slot of the pair at its
@@ -1454,11 +1458,11 @@ given below.
 L    South      HELD_LIMIT     Instances,        Synthesized
      pins       reset          estimate          cells
 ===  =========  =============  ================  =================
-2    1,353      496            37,000            70,823
-3    1,354      320            42,500            86,637
-4    1,355      240            48,000            106,733
-5    1,356      184            53,500            not synthesized
-6    1,357      152            59,000            not synthesized
+2    1,353      416            37,000            70,823
+3    1,354      256            42,500            86,637
+4    1,355      168            48,000            106,733
+5    1,356      120            53,500            not synthesized
+6    1,357      88             59,000            not synthesized
 ===  =========  =============  ================  =================
 
 The synthesized counts come from the flow's Yosys run at the slow corner, on
