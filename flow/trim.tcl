@@ -414,9 +414,14 @@ report_state late_branch
 # A late sink behind such a stage loses the stage nearest to it, when every
 # sink behind that stage then stays at or after early_limit. A leaf whose
 # sinks start before early_limit gets a delay buffer, as a port leaf above,
-# that keeps its latest sink within late_limit. early_limit leaves 10 ps of
-# the report's 80 with the latest sink at late_limit.
-set early_limit [expr {$late_limit - 70.0}]
+# that keeps its latest sink within late_limit. early_limit stands 70 ps
+# before the latest nominal sink, or before late_limit if that is later,
+# which leaves 10 ps of the report's 80. On run 44's routed database the
+# latest sink came at 344.9 ps and eight leaves of configuration registers
+# at 267.7 to 272 ps.
+set latest_sink [tcl::mathfunc::max {*}[lmap sink [nominal_sinks] {pin_arrival $sink}]]
+set early_limit [expr {max($latest_sink, $late_limit) - 70.0}]
+puts [format "trim: latest nominal sink %.1f ps, early limit %.1f ps" $latest_sink $early_limit]
 
 proc upstream {iterm} {
     set found {}
