@@ -34,7 +34,7 @@ module mcb_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4D43_4201;
 
-  localparam logic [31:0] LIMIT_RESET = 32'd80;
+  localparam logic [31:0] LIMIT_RESET = 32'd96;
 
   localparam logic [11:0] ADDR_ID         = 12'h000;
   localparam logic [11:0] ADDR_CONFIG     = 12'h001;
@@ -479,11 +479,13 @@ module mcb_tb;
   // per-cycle source of headroom_rate
   localparam real PORT_RATE   = 100.0 / (256.0 * 1.0625);
   localparam int  RATE_WINDOW = 1500;
+  localparam int  RATE_BURST  = 20;
   localparam int  STALL_BOUND = 200;
 
   bit          rate_on       = 1'b0;
   bit          rate_started  = 1'b0;
   int          rate_owner    = 0;
+  int          rate_backlog  = 0;
   int          rate_mark     = 0;
   int          rate_scan     = 0;
   real         rate_credit   = 0.0;
@@ -2714,7 +2716,7 @@ module mcb_tb;
     end
     check_counters("back-to-back admission");
 
-    // stock thresholds: XOFF at 48, limit 80, XON at 32
+    // stock thresholds: XOFF at 48, limit 96, XON at 32
     owner = 33;
     cls = prio_class_model[1];
     set_pause(priority_levels(1, 8'h01), 0.3);
@@ -5319,7 +5321,8 @@ module mcb_tb;
   // Owner rate_owner sends priority-0 cells for the paused output 0 at the
   // rate of one 100 Gb/s port while its class-0 XOFF beat waits behind the
   // beats of a held limit, and every other owner sends class-0 cells for
-  // outputs 2 to 7 while its last beat says XON.
+  // outputs 2 to 7 while its last beat says XON. In the burst case the owner
+  // starts with 20 cells queued, which go back to back.
 
   function automatic bit rate_offer(output logic [31:0] header);
     int owner;
@@ -5347,6 +5350,14 @@ module mcb_tb;
     return 1'b0;
   endfunction
 
+  function automatic int rate_offered();
+    if (offer_valid && !offer_taken && int'(offer_header[16:11]) == rate_owner && offer_header[10:8] == 3'd0 &&
+        offer_header[0]) begin
+      return 1;
+    end
+    return 0;
+  endfunction
+
   // called by the write bus monitor once per core edge
   function automatic void rate_cycle(input longint edge_number, input bit accepted);
     if (!rate_on) begin
@@ -5367,6 +5378,7 @@ module mcb_tb;
           rate_started = 1'b1;
           rate_start_edge = edge_number;
           rate_beat_index = rate_scan - rate_mark;
+          rate_pending = rate_backlog;
         end else if (beat_xoff[rate_scan][0] && rate_xoff_edge < 0) begin
           rate_xoff_edge = edge_number;
         end
@@ -5376,11 +5388,16 @@ module mcb_tb;
     if (!rate_started) begin
       return;
     end
+
+    // port rate, with at most RATE_BURST cells queued or offered
     if (!ingress_xoff[rate_owner][0]) begin
       rate_credit += PORT_RATE;
       if (rate_credit >= 1.0) begin
         rate_credit -= 1.0;
         rate_pending++;
+      end
+      if (rate_pending + rate_offered() >= RATE_BURST) begin
+        rate_credit = 0.0;
       end
     end else begin
       rate_pending = 0;
@@ -5405,7 +5422,8 @@ module mcb_tb;
 
   // One trial. The beat of last_owner ends the round robin before the run,
   // so the run of 64 class-1 beats starts at the next owner.
-  task automatic headroom_trial(input int owner, input int last_owner, input bit write_held, input string what);
+  task automatic headroom_trial(input int owner, input int last_owner, input bit write_held, input int backlog,
+                                input string what, output int peak);
     int          xoff_0;
     int          limit_0;
     int          held_limit_1;
@@ -5470,6 +5488,7 @@ module mcb_tb;
     rate_mark = beat_owner.size();
     rate_scan = rate_mark;
     rate_owner = owner;
+    rate_backlog = backlog;
     rate_started = 1'b0;
     rate_credit = 0.0;
     rate_pending = 0;
@@ -5511,6 +5530,7 @@ module mcb_tb;
     if (rate_xoff_edge < 0) begin
       fail($sformatf("%s: owner %0d was never told XOFF for class 0", what, owner));
     end
+    peak = occupancy;
     headroom_peak = occupancy > headroom_peak ? occupancy : headroom_peak;
     headroom_stall = rate_stall_peak > headroom_stall ? rate_stall_peak : headroom_stall;
     if (occupancy >= limit_0 || rate_stall_peak > STALL_BOUND) begin
@@ -5530,10 +5550,11 @@ module mcb_tb;
     localparam int TRIALS = 4;
     int owner;
     int last_owner;
+    int peak;
     headroom_peak = 0;
     headroom_stall = 0;
     headroom_stopped = 0;
-    headroom_trial(0, NUM_OWNERS - 1, 1'b0, "headroom_rate");
+    headroom_trial(0, NUM_OWNERS - 1, 1'b0, 0, "headroom_rate", peak);
     $display("FIGURE headroom_occ_peak %0d", headroom_peak);
     $display("FIGURE headroom_bus_stall_cycles %0d", headroom_stall);
 
@@ -5541,11 +5562,17 @@ module mcb_tb;
     for (int trial = 0; trial < TRIALS; trial++) begin
       owner = random_below(NUM_OWNERS);
       last_owner = (owner + 1 + random_below(NUM_OWNERS - 1)) % NUM_OWNERS;
-      headroom_trial(owner, last_owner, trial % 2 == 1,
-                     $sformatf("headroom_rate trial %0d%s", trial, trial % 2 == 1 ? " (HELD_LIMIT_1 written 0)" : ""));
+      headroom_trial(owner, last_owner, trial % 2 == 1, 0,
+                     $sformatf("headroom_rate trial %0d%s", trial, trial % 2 == 1 ? " (HELD_LIMIT_1 written 0)" : ""),
+                     peak);
     end
+
+    // first case with a burst queued
+    headroom_trial(0, NUM_OWNERS - 1, 1'b0, RATE_BURST, "headroom_rate burst", peak);
+    $display("FIGURE headroom_burst_occ_peak %0d", peak);
+
     $display("note: headroom_rate: %0d of %0d cases stopped the bus or met LIMIT_0, OCC peak %0d, longest stall %0d",
-             headroom_stopped, TRIALS + 1, headroom_peak, headroom_stall);
+             headroom_stopped, TRIALS + 2, headroom_peak, headroom_stall);
     check_quiet(1'b1, '0, "headroom_rate");
   endtask
 
