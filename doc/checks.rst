@@ -231,9 +231,13 @@ propagated. The arrival at a clock pin is its late rising arrival from the
 The groups are not listed in the script. Each group's pin queries and its
 intended offset are read from the pre-tree branch of the functional
 constraints, where the group is defined and given its ideal latency, so the
-report follows any change made there. The nominal arrival is the mean
-arrival at the ``clk_core`` register clock pins outside the groups. The
-offset of a group is the mean arrival at its sinks less the nominal arrival.
+report follows any change made there. The nominal sinks are the
+``clk_core`` register clock pins outside the groups. They include the
+cell-store ``clk`` and descriptor ``rclk`` pins of the macros, which the
+timer counts as register clock pins, and the cell-store write registers,
+since only a group clocked apart on purpose is a scheduled group. The
+nominal arrival is the mean arrival at the nominal sinks. The offset of a
+group is the mean arrival at its sinks less the nominal arrival.
 
 The figures are given below. The limits apply at SS, and at FF the same
 figures are printed without a verdict.
@@ -241,9 +245,9 @@ figures are printed without a verdict.
 ===============  ==============================================  ==============
 Figure           Taken over                                      Limit at SS
 ===============  ==============================================  ==============
-Insertion delay  latest arrival of the registers outside the     350 ps
-                 groups (their mean is printed too)
-Skew             latest less earliest arrival, same registers    80 ps
+Insertion delay  latest arrival of the nominal sinks (their      350 ps
+                 mean is printed too)
+Skew             latest less earliest arrival, same sinks        80 ps
 Offset error     offset of a group less its intent               20 ps either way
 Offset           offset of a group from the nominal arrival      150 ps either way
 ===============  ==============================================  ==============
