@@ -102,6 +102,13 @@ decided something are in this folder.
    42    eee3474    ECO                 -25.8       -0.16      -10.1   -          0       24,892        r22
    42    eee3474    trim, sign-off      +10.60      0.0        +5.4    -          0       24,896        r22
    43    eee3474    trim, sign-off      +10.60      0.0        +5.4    -          0       24,896        r22
+   44    d96f039    synthesis           -           -          -       -          -       21,650        r23
+   44    d96f039    placement           -0.18       -0.0002    -79.0   -          -       23,277        r23
+   44    d96f039    clock tree, repair  -6.17       -0.02      +12.8   -          -       24,582        r23
+   44    d96f039    global route        -4.87       -0.02      +3.4    0          -       24,641        r23
+   44    d96f039    detailed route      -38.4       -0.36      -7.0    -          0       24,641        r23
+   44    d96f039    ECO                 -14.8       -0.05      +3.8    -          0       24,674        r23
+   44    d96f039    trim, timing        +7.35       0.0        +0.4    -          0       24,679        r23
    ====  =========  ==================  ==========  =========  ======  =========  ======  ============  =========
 
 The cell area of a synthesis run is the standard cells alone. The area at
