@@ -795,14 +795,18 @@ run 36 (record r18) the latest register outside the groups came at
 stage gate's tree 36 µm north and back, above the read-bus registers along
 the south edge: 160 µm of wire for
 loads 85 µm from their driver, 54 to 58 ps where placement estimated 14.
-The trim stage, which works on the routed database, therefore does two
-things to the tree, each on the extracted wires: it delays the leaves whose
+The trim stage, which works on the routed database, therefore changes the
+tree on the extracted wires: it delays the leaves whose
 port registers come more than 30 ps before the mean (sign-off holds every
 port register within 5% of the period of it), and it puts
 a repeater halfway along any routed wire that takes over 40 ps to a load on
-the way to a register later than 335 ps (record r19). On run 37 one such
+the way to a sink later than 335 ps (record r19). On run 37 one such
 repeater took the latest register from 356.7 to 345.9 ps and the skew
-outside the groups to 78.4 ps at SS, on sign-off's parasitics.
+outside the groups to 78.4 ps at SS, on sign-off's parasitics. The macro
+read clocks and the cell-store write registers count among those sinks. A
+late sink behind a delay stage of the group stage loses that stage when
+every sink behind it stays within the skew, and a leaf whose sinks come
+more than 70 ps before the latest sink gets a delay buffer (record r23).
 
 Every clock pin must see at most 60 ps of slew at TT, which leaves of at most
 20 registers within 40 µm meet. The branch drivers of the group stage are
