@@ -110,23 +110,26 @@ clocks are asynchronous to each other in functional mode.
 The tree above must deliver ``clk_core`` to each copy early by the block's
 insertion delay, so that the block's port registers and the registers of
 the level above are clocked together. The insertion delay that the tree
-above balances is the mean arrival at the block's registers outside the
-scheduled groups. It is given below together with its spread.
+above balances is the mean arrival at the block's nominal sinks, every
+``clk_core`` sink outside the two scheduled groups. They include the
+cell-store ``clk`` and descriptor ``rclk`` pins of the macros and the
+cell-store write registers, so the latest arrival below includes those
+sinks. It is given below together with its spread.
 
 ==============================================  =========================  =========================
 ``clk_core`` figure                             SS                         FF
 ==============================================  =========================  =========================
-Mean arrival, registers outside the groups      299.4 ps                   206.8 ps
-Earliest and latest arrival, same registers     275.8 ps, 341.6 ps         183.8 ps, 240.1 ps
-Skew, same registers                            65.9 ps                    56.3 ps
-Port registers, farthest from the mean          31.3 ps                    32.9 ps
-``clk_pfc`` mean arrival, sign-off's measure    88.3 ps                    64.2 ps
-``clk_reg`` mean arrival, sign-off's measure    70.2 ps                    47.2 ps
+Mean arrival, nominal sinks                     304.4 ps                   210.2 ps
+Earliest and latest arrival, same sinks         277.0 ps, 348.4 ps         177.8 ps, 248.7 ps
+Skew, same sinks                                71.4 ps                    70.9 ps
+Port registers, farthest from the mean          PORTSS ps                  PORTFF ps
+``clk_pfc`` mean arrival, sign-off's measure    PFCSS ps                   PFCFF ps
+``clk_reg`` mean arrival, sign-off's measure    REGSS ps                   REGFF ps
 ==============================================  =========================  =========================
 
 The figures are late arrivals with the constraints' 5 % derate, from
 ``make clock_report`` and sign-off's port-skew check on the parasitics that
-sign-off extracted from run 43's final database (runs/r22), which passes
+sign-off extracted from run 45's final database (runs/r23), which passes
 sign-off. The tree meets the specification's limits of 350 ps insertion
 delay and 80 ps skew at SS, and the port registers are within sign-off's
 5 % of the period at every corner.
@@ -134,17 +137,16 @@ delay and 80 ps skew at SS, and the port registers are within sign-off's
 4.2 Scheduled groups
 ====================
 
-Three groups of core sinks are clocked apart on purpose (Specification,
+Two groups of core sinks are clocked apart on purpose (Specification,
 section 7). They are internal to the block and need nothing from the level
 above, but they shift the block's hold and setup margins between corners.
 Their offsets from the mean are given below.
 
 ==============  =========  ===========================  ===========================
-Group           Intended   Achieved at SS (run 43)      Achieved at FF (run 43)
+Group           Intended   Achieved at SS (run 45)      Achieved at FF (run 45)
 ==============  =========  ===========================  ===========================
-``sram_bank``   0 ps       +6.1 ps                      +1.6 ps
-``desc_write``  +120 ps    +124.6 ps                    +68.4 ps
-``accounting``  +120 ps    +120.1 ps                    +69.8 ps
+``desc_write``  +120 ps    +120.7 ps                    +67.0 ps
+``accounting``  +120 ps    +118.3 ps                    +68.9 ps
 ==============  =========  ===========================  ===========================
 
 ===============
@@ -402,8 +404,8 @@ also times the block.
 
 The macros have typical timing models alone. Every path through a macro
 carries a 10 % derate either way, and the SS and FF timing models take the
-same typical macro timing, so the block's internal slack, the
-``sram_bank`` offset and any arc that passes a macro are estimates. The
+same typical macro timing, so the block's internal slack, the arrival at
+the macro clock pins and any arc that passes a macro are estimates. The
 macros' power is the assumption of section 9.2, so the power, the current
 of each feed point and the drop rest on it and are estimates too. The kit
 has no layout for the two macros, so the GDS holds them as empty cells with

@@ -855,18 +855,19 @@ entered in the table below.
 ==============  =========  ==================  ==================
 Group           Intended   Achieved at SS      Achieved at FF
 ==============  =========  ==================  ==================
-``desc_write``  +120 ps    +124.6 ps           +68.4 ps
-``accounting``  +120 ps    +120.1 ps           +69.8 ps
+``desc_write``  +120 ps    +120.7 ps           +67.0 ps
+``accounting``  +120 ps    +118.3 ps           +68.9 ps
 ==============  =========  ==================  ==================
 
 The achieved offsets are the mean arrival of each group less the mean of the
-registers outside the groups, from ``make clock_report`` on the parasitics
-that sign-off extracted from run 43's final database (runs/r22), which
-passes sign-off (run 37, release 1.0: -1.0, +125.9 and +120.5 ps at SS).
-Within each group the arrivals spread from -35.7 to +51.6 ps
-(``sram_bank``) and from 100.3 to 146.1 ps (``accounting``) at SS. The
+nominal sinks, from ``make clock_report`` on the parasitics that sign-off
+extracted from run 45's final database (runs/r23). Within each group the
+arrivals spread from 102.6 to 139.2 ps (``desc_write``) and from 96.3 to
+139.2 ps (``accounting``) at SS. The nominal sinks, the macro read clocks
+and the cell-store write registers among them, arrive from 277.0 to
+348.4 ps at SS, a skew of 71.4 ps, against the limits of section 6.1. The
 branches are built at the slow corner, so the fast-corner offsets are about
-60% of the slow ones.
+55% of the slow ones.
 
 The offsets cost time on the paths that leave a late group for a nominal
 one. The bypass count into the resolve cycle and into the credit loses
