@@ -122,9 +122,9 @@ sinks. It is given below together with its spread.
 Mean arrival, nominal sinks                     304.4 ps                   210.2 ps
 Earliest and latest arrival, same sinks         277.0 ps, 348.4 ps         177.8 ps, 248.7 ps
 Skew, same sinks                                71.4 ps                    70.9 ps
-Port registers, farthest from the mean          PORTSS ps                  PORTFF ps
-``clk_pfc`` mean arrival, sign-off's measure    PFCSS ps                   PFCFF ps
-``clk_reg`` mean arrival, sign-off's measure    REGSS ps                   REGFF ps
+Port registers, farthest from the mean          31.9 ps                    38.3 ps
+``clk_pfc`` mean arrival, sign-off's measure    81.2 ps                    57.2 ps
+``clk_reg`` mean arrival, sign-off's measure    70.3 ps                    47.4 ps
 ==============================================  =========================  =========================
 
 The figures are late arrivals with the constraints' 5 % derate, from
