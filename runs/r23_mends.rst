@@ -76,3 +76,83 @@ Nominal sinks                          -                   8,538
 
 Sign-off's slack and clocks checks passed on run 44 (setup +7.35 ps, hold
 +0.42 ps). Run 44 was not taken further, because its RTL was superseded.
+
+Run 45
+======
+
+Run 45 is the RTL with ``LIMIT`` at 96 (d1f7fba), ``make eco`` in an empty
+build folder, then ``make signoff`` at b13903b in the same folder. Between
+the two commits only ``flow/trim.tcl`` changed among the RTL, constraint
+and flow files, so the stages up to the ECO kept their databases. The table
+sets it beside run 43.
+
+=====================================  ======================  ======================
+Figure                                 Run 43                  Run 45
+=====================================  ======================  ======================
+Synthesized cells                      76,552                  75,960
+Detailed route, violations after the   27,288, six passes      25,853, eight passes
+first pass
+ECO route, violations by pass          11,863, 446, 252, 10,   13,337, 484, 236, 19, 0
+                                       0 (second attempt)      (first attempt)
+Trim route, violations by pass         8,721 to 0 in seven     7,665, 742, 464, 25, 0
+Sign-off setup, SS                     +10.60 ps               +3.79 ps
+Sign-off hold, FF                      +5.45 ps                +6.95 ps
+Worst slew, SS                         0.3135 ns               0.3015 ns
+Port-register skew, SS / TT / FF       31.3 / 31.9 / 32.9 ps   31.9 / 34.5 / 38.3 ps
+Clock slew at TT                       31.7 ps                 26.2 ps
+Nominal sinks, latest and skew, SS     351.0, 87.3 ps          348.4, 71.4 ps
+                                       (counted now)
+Offsets at SS (+120, +120)             +124.6, +120.1          +120.7, +118.3
+IR drop, VDD / VSS                     1.85 / 1.58%            1.82 / 1.53%
+Power on the workload, TT              122.75 mW               122.39 mW
+Hold buffers, SLVT cells               6.40%, 11.36%           6.24%, 15.91%
+Standard cells, final                  95,843                  94,401
+=====================================  ======================  ======================
+
+The trim stage found 93 nominal sinks after 335 ps, none behind a long
+routed wire or a group stage, so it added no repeater and removed no stage.
+With the latest sink at 348.4 ps on the flow's extraction it set the early
+limit at 278.4 ps and delayed four leaves, among them one branch of
+cell-store write registers. Sign-off gave **SIGNOFF PASS**, 28 checks, in
+``func`` and ``shift`` at SS, TT and FF::
+
+   PASS  slack        42 of 42 items passed, 514 s
+   PASS  clocks       22 of 22 items passed, 1097 s
+   PASS  gatesim      24 of 24 items passed, 1108 s
+   PASS  drc          3 of 3 items passed, 1352 s
+   PASS  mutants      2 of 2 items passed, 1444 s
+   SIGNOFF PASS mcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst setup at SS: ``wr_valid`` to ``u_write_port.u_head_gate.u_icg/ENA``,
++3.79 ps. Worst hold at FF: ``u_cell_store.stage_data[184]`` to
+``u_write_port.head_data[185]/SI``, +6.95 ps. Worst slew:
+``_080161_/B``, 0.3015 ns at SS against 0.32 ns.
+
+The clock report on sign-off's parasitics, with the macro read clocks and
+the cell write registers among the nominal sinks::
+
+   sinks (ps)               count     mean      min      max  check
+   outside the groups        8538    304.4    277.0    348.4  pass
+   skew                                                 71.4  pass
+   group (ps from mean)    intent     mean      min      max   sinks  check
+   desc_write                 120    120.7    102.6    139.2     184  pass
+   accounting                 120    118.3     96.3    139.2    1547  pass
+
+The project's checks in the same ``make signoff`` pass (scan shift through
+18 chains, four-state reset, cells, scan order, scan mux), as do the clock
+report and the feed currents (174.8 mA per net, largest 16.68 mA on VDD
+and 18.03 mA on VSS). REVIEWRECORD
+
+What this does not settle
+=========================
+
+- Setup at SS is +3.79 ps, on the input path from ``wr_valid`` into the
+  write port's head clock gate, and the latest nominal sink is 1.6 ps under
+  the limit of 350 ps. Both are met, with less margin than run 43 had.
+- The cell-store write registers and the stage data registers come latest,
+  behind clock wires of 28 to 39 ps that are under the trim stage's 40 ps
+  for a repeater. No change was tried on them.
+- The clock tree stage's hold repair stopped at -87.7 ps on the
+  ``rst_core_n`` input into its synchronizer; the route stage repaired it.
+- Run 45 is not a single invocation from an empty folder, unlike run 43; a
+  repeat from an empty build folder was not run.

@@ -109,6 +109,13 @@ decided something are in this folder.
    44    d96f039    detailed route      -38.4       -0.36      -7.0    -          0       24,641        r23
    44    d96f039    ECO                 -14.8       -0.05      +3.8    -          0       24,674        r23
    44    d96f039    trim, timing        +7.35       0.0        +0.4    -          0       24,679        r23
+   45    d1f7fba    synthesis           -           -          -       -          -       21,672        r23
+   45    d1f7fba    placement           +0.67       0.0        -78.8   -          -       23,376        r23
+   45    d1f7fba    clock tree, repair  +0.12       0.0        -87.7   -          -       24,643        r23
+   45    d1f7fba    global route        -2.41       -0.005     +5.8    0          -       24,705        r23
+   45    d1f7fba    detailed route      -32.9       -0.56      -18.9   -          0       24,705        r23
+   45    d1f7fba    ECO                 -1.46       -0.004     -8.0    -          0       24,762        r23
+   45    d1f7fba    trim, sign-off      +3.79       0.0        +7.0    -          0       24,767        r23
    ====  =========  ==================  ==========  =========  ======  =========  ======  ============  =========
 
 The cell area of a synthesis run is the standard cells alone. The area at
@@ -236,3 +243,18 @@ Its last row is sign-off's, which gave SIGNOFF PASS (record r22).
 Run 43 is ``make signoff`` at e782451 from a clean checkout with an empty
 build folder. Its ECO and final databases are byte for byte those of run
 42, and it gave SIGNOFF PASS with the same figures (record r22).
+Run 44 is the RTL of rows D14 to D16 with ``LIMIT`` at 80 (d96f039) and the
+flow of 512c2b3 (the bank sinks with the nominal sinks) through the ECO
+stage, and the trim stage of 3a587e9. Its detailed route row is the ECO
+stage's extraction before repair (hold at FF), and its last row the slack
+of ``signoff run --only parasitics,clocks,slack`` on its final database. It
+was not taken further, since ``LIMIT`` moved to 96 (record r23).
+Run 45 is the RTL with ``LIMIT`` at 96 (d1f7fba): ``make eco`` in an empty
+build folder, then ``make signoff`` at b13903b in the same folder, which
+redid the trim stage and everything after it. Its clock tree row is the
+hold stage's own reading, which stopped short of its margin (RSZ-0064) at
+-87.7 ps on the ``rst_core_n`` input into the first stage of its
+synchronizer; the route stage's repair took hold to +5.8 ps. Its detailed
+route row is the ECO stage's extraction before repair, its ECO row the
+ECO's own timing at its end, and its last row sign-off's, which gave
+SIGNOFF PASS (record r23).

@@ -12,8 +12,8 @@ SRAM and accounting loops.
 
 ![Routed mcb, units coloured](doc/layout_routed.png)
 
-The picture is the final database of run 43 (`runs/runs.rst`, record
-runs/r22) after its detailed route, timing ECO and trim stage, drawn by
+The picture is the final database of run 45 (`runs/runs.rst`, record
+runs/r23) after its detailed route, timing ECO and trim stage, drawn by
 `scripts/layout_dump.tcl` and `scripts/layout_picture.py`. Macros are dark
 grey, accounting red, write port orange, cell writer yellow, cell write
 registers olive, readers blue, crossbar green and the register port violet.
@@ -21,74 +21,59 @@ The cell-store pairs stand against the west and east edges of the core,
 27 um below the north edge, each facing a pin channel of 16 um, and the
 descriptor banks abut the inner cell banks (specification section 8.2). All
 logic stands between the descriptor columns and in the bands above and below
-the pairs. `doc/layout_placed.png` is run 40's placement, which run 43
-repeats byte for byte.
+the pairs. `doc/layout_placed.png` is run 40's placement.
 
 ## Status
 
-`main` holds the design of release 1.0 (tag `v1.0`, signed off by run 37)
-with row D13 of the design review added: the pair step of the read side and
-the pair release (specification sections 4.3.1 and 4.5), which close design
-review fault V3. It was built on branch `pair-step` and merged at 4616bc6.
+`main` holds the design of release 1.2 with rows D14 to D16 of the design
+review and the clock target of the specification, section 6.1, counted over
+every nominal sink:
+- D14: `LIMIT` resets to 96, so an ingress that obeys every pause beat and
+  paces each owner as the interface specification, section 4, now states
+  never meets `LIMIT`, and one owner no longer stops the write bus for the
+  others (specification section 5.2).
+- D15: `HELD_LIMIT` resets to (1,024 - 40) / L less 72, rounded down to a
+  multiple of 8 (416 at L = 2), so each class reaches its held limit, and its
+  owners XOFF, before the store runs out of pairs.
+- D16: the register port keeps its response register from the first done
+  level of a request until the request falls, through a core reset
+  (specification section 6.4).
+- The cell-store and descriptor read clocks and the cell write registers are
+  no longer a scheduled group with an intent of 0 ps; they count with the
+  nominal sinks in the insertion delay and skew (specification sections 6.1
+  and 7), and the trim stage balances them as such.
 
-**Signed off.** Run 43 is `make signoff` at e782451 from a clean checkout
-with an empty build folder, in one invocation (record runs/r22). It gave
+The rows were reviewed from the requirements and the specification and then
+against the RTL (design review, section 6). Each fault has a bench test that
+fails on the RTL of release 1.2 and passes now: `headroom_rate`,
+`held_store` and `register_response_reset` (record runs/r23).
+
+**Signed off.** Run 45 is the layout of this design: `make eco` at d1f7fba
+from an empty build folder, then `make signoff` at b13903b in the same
+folder. Between the two commits only `flow/trim.tcl` changed among the RTL,
+constraint and flow files, so the stages up to the ECO kept their
+databases (record runs/r23). It gave
 **SIGNOFF PASS**, 28 checks, in `func` and `shift` at SS, TT and FF:
 
 ```
-PASS  slack        42 of 42 items passed (setup +10.60 ps at SS, hold +5.45 ps at FF)
-PASS  clocks       22 of 22 items passed (port skew 31.3 ps at SS, 32.9 ps at FF)
-PASS  electrical   13 of 13 items passed (worst slew 0.3135 ns at SS)
+PASS  slack        42 of 42 items passed (setup +3.79 ps at SS, hold +6.95 ps at FF)
+PASS  clocks       22 of 22 items passed (port skew 31.9 ps at SS, 38.3 ps at FF)
+PASS  electrical   13 of 13 items passed (worst slew 0.3015 ns at SS)
 SIGNOFF PASS mcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-The flow and RTL files of `main` are those of run 43 (e782451); the commits
-after it change documents, run records, models and pictures only. Every
-figure of this README is run 43's unless it names another run. Run 43
-differs from run 40 (record runs/r21) in the ECO stage alone: each ECO
-route attempt runs in a session of its own and fewer neighbour nets are
-taken up, so the ECO route ends with no violation where run 40's left
-21,854. Its databases up to the detailed route are byte for byte run 40's,
-and its ECO and final databases are those of run 42, which checked the
-change on run 41's databases.
+The flow and RTL files of `main` are those of run 45; the commits after
+its sign-off change documents, run records and pictures only. Every figure
+of this README is run 45's unless it names another run. Run 44 took the
+first value of D14 (`LIMIT` at 80) through the trim stage to try the clock
+changes, and is superseded.
 
-`signoff run signoff/mcb.toml --release` on run 43's database gave
-SIGNOFF PASS, 29 checks, and release 1.2 (tag `v1.2`) is this state
-(section Release 1.2). Release 1.1 (tag `v1.1`) is run 41, which repeats
-run 40 byte for byte.
+The project's checks in the same `make signoff` on run 45's database:
+`make checks` passes (scan shift through 18 chains, four-state reset, hold
+buffers 6.24% of area, SLVT 15.91% of cells, scan order, scan mux), `make
+clock_report` passes, the feed currents pass, and REVIEWVIEWS
 
-What changed since release 1.0, and why (records runs/r20 to runs/r22):
-- RTL: row D13 (eee3474), reviewed from the requirements and the
-  specification alone (design review, section 5). `pause_recovery` now
-  passes with 989 cells and 2,935 copies per 1,000 cycles after a
-  20,000-cycle pause of output 0 (915 and 2,742 before). The bench gained
-  `pair_step` and `pair_step_rate` (checks, section 13.6); the pipeline
-  model has the pair step (models, section 4).
-- Floorplan stage: removes the mapper's 6,540 buffers before scan, since
-  the pair step's 2,020 cells had taken the starting utilization of the
-  fixed outline to 54.2%, over the floorplan check's band of 50 to 54%
-  (run 38). It now reads 53.1%, and the resizer buffers at placement
-  (specification, section 8.1).
-- Route stage: slew repair with a 10% margin; trim stage: far-load buffers
-  when a load is over 95% of the limit at SS. Run 38 had failed sign-off on
-  slew at FF alone (0.3291 ns on 20 pins of two nets that read 309 ps at
-  SS).
-- ECO stage: its retry after a pin without access point clears the wires
-  of every net on the cells within 2 um of the pin (d07c1c7), and each
-  attempt runs in a session of its own (e782451). Neighbour nets are those
-  of at most eight pins within 1 um of a changed cell (8,799 nets taken up,
-  20,710 before).
-
-The project's checks in the same `make signoff` on run 43's database: `make
-checks` passes (scan shift through 18 chains, four-state reset, hold
-buffers 6.40% of area, SLVT 11.36% of cells, scan order, scan mux), `make
-clock_report` passes, the feed currents pass, and `make views check-views`
-builds the hand-off views from the final database and reads them back
-(pass). `make review-runs` passes five runs and fails `workload_one_priority`
-(fault V2), so `make signoff` ends with an error while V2 is open.
-`signoff/pending` keeps one row, that bench run, a project row.
-
-The function checks of run 43's sign-off, on the RTL of this commit:
+The function checks of run 45's sign-off, on the RTL of this commit:
 
 ```
 PASS  lock         2 of 2 items passed
@@ -99,12 +84,13 @@ PASS  mutants      2 of 2 items passed
 PASS  rtl          7 of 7 items passed
 ```
 
-RTL freeze was declared at the RTL of d637cfd. Rows D7 to D13 of the design
+RTL freeze was declared at the RTL of d637cfd. Rows D7 to D16 of the design
 review changed it after freeze, each for a path or check of a named run or a
 review fault. Rows D7 to D10 were reviewed from the requirements and
 specification before they were merged (design review, section 3), row D11
-after it was merged (section 4), and row D13 before (section 5). The outline
-fixed at freeze is a locked goal (`die_area_um2` at most 43,972.4 um2).
+after it was merged (section 4), row D13 before (section 5), and rows D14
+to D16 before the layout (section 6). The outline fixed at freeze is a
+locked goal (`die_area_um2` at most 43,972.4 um2).
 
 | Outline | Width x height (um) | Area (um2) |
 |---|---|---|
@@ -112,7 +98,7 @@ fixed at freeze is a locked goal (`die_area_um2` at most 43,972.4 um2).
 | Core | 304.128 x 138.240 | 42,042.7 |
 
 The table gives each target against what was measured and the run that
-measured it. "Sign-off run" is run 43's sign-off, which gave SIGNOFF PASS.
+measured it. "Sign-off run" is run 45's sign-off, which gave SIGNOFF PASS.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -120,50 +106,56 @@ measured it. "Sign-off run" is run 43's sign-off, which gave SIGNOFF PASS.
 | Copies read per 1,000 cycles | >= 2,850 | 2,902 | sign-off run |
 | Acceptance to first copy, no contention | <= 11 cycles | 9 | bench `test=latency`, sign-off run |
 | Paused output, last new copy | <= 6 cycles | 5 (design bound 6) | bench `test=pause`, sign-off run |
+| Obeying ingress never meets `LIMIT` (interface specification, section 4) | occupancy < 96 | 70 at port rate, 89 with a burst of 20 cells; longest bus stall 5 cycles | bench `test=headroom_rate`, sign-off run |
+| Held count past `HELD_LIMIT` while the beats go out (specification 5.2) | <= 72 | 70; each class XOFF before the store runs out of pairs | bench `test=held_store`, sign-off run |
+| Register response across a core reset | unchanged under a sampled done level | no early acknowledge with the value after the reset (77 checked) | bench `test=register_response_reset`, sign-off run |
 | Coverage, lines and branches | >= 90% | 100%, 100% | sign-off run |
 | Mutants, all and control | >= 85%, >= 70% | 29 of 30, 20 of 20; the survivor is listed below | sign-off run |
 | Fairness at the ports (interface specification, section 3.1) | last copy within 2(k - 1) cycles of the first | 6 cycles worst for k = 4, met | bench `test=fairness`, sign-off run |
-| Review fault runs (design review, sections 2 to 5) | pass | `bus_starvation`, `pause_recovery` (989 cells, 2,935 copies), `reset_pfc_paused`, `reset_core_reg_access` and `reset_core_reg_changing_fields` pass; `workload_one_priority` (250 and 499 cells per 1,000 cycles) fails | `make review-runs` in run 43 |
-| Instances, planned about 74,000 synthesized and 93,000 after scan, tree and repair (specification section 11) | at most 96,000 | 76,552 synthesized; 95,843 standard cells in the final database | sign-off run; `make checks` |
-| Outline 2.2:1 at 52% starting utilization | 2.2, 52% | 53.1% starting (band 50 to 54%), 59% design utilization at global route and after the trim | run 43 (as run 40) |
-| Setup at placement, within 5% of the period | >= -47 ps | -0.16 ps | run 43 (as run 40) |
-| Global route overflow (the detailed route refuses any) | 0 | 0 | run 43 (as run 40) |
-| Setup on global-route parasitics after repair, entry to detailed route | within about 20 ps | -6.50 ps, TNS -0.02 ns, met | run 43 (as run 40) |
-| Detailed route violations | 0 | 0 after six passes (27,288 after the first); the ECO's route 0 in its second attempt (11,863 after its first pass), the trim stage's route 0 in seven passes (run 40's ECO route left 21,854) | run 43, records r21 and r22 |
+| Review fault runs (design review, sections 2 to 5) | pass | REVIEWROW | `make review-runs` in run 45 |
+| Instances, planned about 74,000 synthesized and 93,000 after scan, tree and repair (specification section 11) | at most 96,000 | 75,960 synthesized; 94,401 standard cells in the final database | sign-off run; `make checks` |
+| Outline 2.2:1 at 52% starting utilization | 2.2, 52% | UTILROW starting (band 50 to 54%), 59% design utilization at global route and after the trim | run 45 |
+| Setup at placement, within 5% of the period | >= -47 ps | +0.67 ps | run 45 |
+| Global route overflow (the detailed route refuses any) | 0 | 0 | run 45 |
+| Setup on global-route parasitics after repair, entry to detailed route | within about 20 ps | -2.41 ps, TNS -0.005 ns, met | run 45 |
+| Detailed route violations | 0 | 0; the ECO's route 0 in its first attempt; the trim stage's route 0 | run 45 |
 | DRC, LVS, routing | pass | pass | sign-off run |
-| Setup, extracted, SS | >= 0 | +10.60 ps, met (the ECO's own reading: -25.8 ps) | sign-off run |
-| Hold, extracted, every corner | >= 0 | +5.45 ps at FF, met in `func` and `shift` | sign-off run |
-| Core insertion delay / skew outside groups, SS | <= 350 / 80 ps | 341.6 / 65.9 ps on sign-off's parasitics, met | sign-off run with `make clock_report` |
-| Scheduled offsets within 20 ps of intent, SS | sram_bank 0, desc_write +120, accounting +120 | +6.1, +124.6, +120.1 ps on sign-off's parasitics, met (FF: +1.6, +68.4, +69.8 ps) | same |
-| Clock slew at TT, port-register skew | <= 60 ps, <= 47 ps | 31.7 ps; 31.3 ps at SS, 31.9 ps at TT, 32.9 ps at FF, met | sign-off run |
-| Slew and capacitance | <= 0.32 ns, <= 23.04 fF | met: 0.3135 ns at SS, 0.2986 ns at FF; 15.8 fF | sign-off run |
-| Static IR drop per rail | <= 3% | 1.85% VDD, 1.58% VSS, met | sign-off run |
-| Hold buffers under 10% of cell area, SLVT at most 35% | < 10%, <= 35% | 6.40% of area, 11.36% of cells | `make checks` on run 43's final database |
-| Power on the workload, TT | figure | 122.75 mW: macros 84.6 (48.0 of it the full-rate power assumed for them), clock network 3.5, registers 11.0, other logic 23.7; internal 108.0, switching 13.4, leakage 1.3 (`scripts/power_split.py`); the macros' part is an estimate, since their views are typical only and their power is assumed | sign-off run |
+| Setup, extracted, SS | >= 0 | +3.79 ps, met (the ECO's own reading: -1.46 ps) | sign-off run |
+| Hold, extracted, every corner | >= 0 | +6.95 ps at FF, met in `func` and `shift` | sign-off run |
+| Core insertion delay / skew over the nominal sinks (the macro read clocks and cell write registers included), SS | <= 350 / 80 ps | 348.4 / 71.4 ps on sign-off's parasitics, met | sign-off run with `make clock_report` |
+| Scheduled offsets within 20 ps of intent, SS | desc_write +120, accounting +120 | +120.7, +118.3 ps on sign-off's parasitics, met (FF: +67.0, +68.9 ps) | same |
+| Clock slew at TT, port-register skew | <= 60 ps, <= 47 ps | 26.2 ps; 31.9 ps at SS, 34.5 ps at TT, 38.3 ps at FF, met | sign-off run |
+| Slew and capacitance | <= 0.32 ns, <= 23.04 fF | met: 0.3015 ns at SS, 0.2792 ns at FF; 12.24 fF | sign-off run |
+| Static IR drop per rail | <= 3% | 1.82% VDD, 1.53% VSS, met | sign-off run |
+| Hold buffers under 10% of cell area, SLVT at most 35% | < 10%, <= 35% | 6.24% of area, 15.91% of cells | `make checks` on run 45's final database |
+| Power on the workload, TT | figure | 122.39 mW: macros 84.6 (48.0 of it the full-rate power assumed for them), clock network 3.4, registers 11.1, other logic 23.4; internal 107.7, switching 13.3, leakage 1.4 (`scripts/power_split.py`); the macros' part is an estimate, since their views are typical only and their power is assumed | sign-off run |
 
 ## What is closed and what is open
 
 Closed at the commit of this README:
 - All units of the plan at full size, L = 2 lossless classes. The planned
   size is corrected to what L = 2 gives (specification section 11).
-- The bench, coverage, mutants (29 of 30, 20 of 20), `rtl`, `equiv` and
-  `crossings` pass in run 43 on the RTL of row D13.
-- Review rows D3 to D13 have had an independent review from the
-  requirements and the specification (design review, sections 2 to 5).
+- The bench, coverage, mutants (29 of 30, 20 of 20), `rtl`, `equiv`,
+  `gatesim` and `crossings` pass in run 45 on the RTL of rows D14 to D16.
+- Design review rows D14 to D16 and the faults that they mend: one owner at
+  `LIMIT` stopping the write bus, the store running out of pairs below the
+  held limits, and the response register changing under a sampled done
+  level. Their bench tests fail on the RTL of release 1.2 and pass.
+- Review rows D3 to D16 have had an independent review from the
+  requirements and the specification (design review, sections 2 to 6).
   Faults V1, V3, V4, V5 are closed, and the failing cases of V6 and V7 do
   not arise in the RTL (their bench runs pass).
-- Sign-off: SIGNOFF PASS on run 43, every check in `func` and `shift` at
+- Sign-off: SIGNOFF PASS on run 45, every check in `func` and `shift` at
   SS, TT and FF.
-- The clock report: insertion 341.6 ps and skew 65.9 ps outside the groups
-  at SS on sign-off's parasitics, and the scheduled offsets within 5 ps of
+- The clock report over every nominal sink, the macro read clocks and cell
+  write registers included: insertion 348.4 ps and skew 71.4 ps at SS on
+  sign-off's parasitics, and the two scheduled offsets within 2 ps of
   intent.
-- The floorplan check passes at 53.1% starting utilization. `.ci/run` on
-  a clean clone of a8fe01d (this flow) with an empty home and build folder
-  ended with `ci: 2 passed, 0 failed`.
+- CIROW
 - Global routing ends with no overflow; the detailed route, the ECO's
   route and the trim stage's route converge to no violation.
-- The power grid passes sign-off at 1.85% and 1.58%.
-- Hand-off views of the signed-off database are built and read back.
+- The power grid passes sign-off at 1.82% and 1.53%.
+- VIEWSROW
 
 Open:
 - Design review fault V2: a list steps once in four cycles, so one
@@ -178,26 +170,32 @@ Open:
   priority, 986 cells after the pause), but need about 3,700 flip-flops,
   at least 1,200 um2, where the fixed outline leaves about 380 um2 below
   the 54% band, so none was built.
-- The ECO route's first attempt still stops on a pin without access point,
-  the scan enable pin of `u_cell_store.bank[1].entry[0].cell_wreg_desc[5]`,
-  although no cell on its net or near it changes, for a cause not found;
-  the second attempt, in a fresh session, ends with no violation (runs 42
-  and 43, record r22).
-- The register port still starts an access during a core reset, and a reset
-  can cut the first done level to one core cycle (design review, row V6).
-- Margins are small: setup +10.60 ps at SS, hold +5.45 ps at FF, worst
-  slew 6.5 ps under its limit at SS, insertion 8.4 ps under its limit.
+- Margins are small: setup +3.79 ps at SS (an input path,
+  `wr_valid` to the write port's head clock gate), hold +6.95 ps at FF,
+  insertion delay 1.6 ps under its limit, worst slew 18.5 ps under its
+  limit.
+- The ingress must pace each owner to its port with a burst of at most 20
+  cells (interface specification, section 4). An owner sent faster can
+  still meet `LIMIT`, and its waiting cell then holds the whole write bus
+  until a credit; no port of the block refuses one owner alone.
+- A read whose request is high when `rst_core_n` falls can return the value
+  from before the reset at any acknowledge edge (interface specification,
+  section 8). The register port still starts an access during a core reset,
+  and a reset can cut the first done level to one core cycle (design
+  review, row V6); the response register now holds under it.
 - The stages before the trim stage read the SDC ahead of their parasitics
   and load both corners together, so their port budgets count from another
   register than sign-off's; the trim stage does neither (record r18).
-- The tree stage sees placement estimates only; a late-branch repeater is
-  added on the routed database by the trim stage when needed (record r19;
-  none on run 43).
+- The tree stage sees placement estimates only; the trim stage adds a
+  late-branch repeater, removes a group stage or delays an early leaf on the
+  routed database when needed (records r19 and r23; on run 45 it delayed
+  four early leaves and did nothing else).
 - The ECO's route takes up the nets of at most eight pins within 1 um of a
-  changed cell (8,799 nets on run 43); the ECO's own reading after that
-  route undoes its repair (+0.06 ps before, -25.8 ps after, run 43).
-  Repair moves that buffer or clone are off in the ECO, since the resizer
-  crashed or stopped in them on this database.
+  changed cell; repair moves that buffer or clone are off in the ECO, since
+  the resizer crashed or stopped in them on this database. On run 45 the
+  ECO's own reading after its route was -1.46 ps, and the first route
+  attempt ended without a stop on a pin without access point (run 43's
+  first attempt stopped for a cause not found, record r22).
 - One mutant survives: the bus-order start value after reset, which the
   specification leaves free, since any start gives the same order four
   cycles later (checks, section 13.5).
@@ -206,8 +204,8 @@ Open:
 ## Release 1.2
 
 Tag `v1.2` (annotated) marks release 1.2 of `mcb`, on the commit that adds
-this section. Its figures are run 43's (record runs/r22), those of the
-Status section and the target table above. The RTL is that of release 1.1.
+this section. Its figures are run 43's (record runs/r22). The RTL is that
+of release 1.1, before rows D14 to D16.
 
 What 1.2 contains, beyond release 1.1:
 - the ECO stage of e782451: each ECO route attempt runs in a session of its
@@ -229,15 +227,18 @@ checks, the clock report, the feed currents and the views check pass.
 ends with status 2. `.ci/run` passes on a clean clone of a8fe01d, whose
 flow and RTL are this release's.
 
-Open in 1.2, with their figures and causes from run 43: the items of the
-open list above. In short, design review fault V2 (250 cells per 1,000
+Open in 1.2, with their figures and causes from run 43: design review
+fault V2 (250 cells per 1,000
 cycles on one priority; the one fix that meets every limit in the model,
 four sub-lists per priority, needs about three times the room that the
 fixed outline leaves), small margins (setup +10.60 ps, hold +5.45 ps,
 worst slew 6.5 ps under its limit), the ECO route's first stop on a pin
 without access point, design review row V6, the order of constraints and
 parasitics before the trim, the ECO's reroute, the surviving mutant, and
-`rdN_priority` while `rdN_valid` is low.
+`rdN_priority` while `rdN_valid` is low. The faults that rows D14 to D16
+mend, and the clock report that left the bank sinks out of the insertion
+delay and skew (351.0 and 87.3 ps when counted), were found after the
+release.
 
 ## Release 1.1
 
