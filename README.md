@@ -71,7 +71,12 @@ changes, and is superseded.
 The project's checks in the same `make signoff` on run 45's database:
 `make checks` passes (scan shift through 18 chains, four-state reset, hold
 buffers 6.24% of area, SLVT 15.91% of cells, scan order, scan mux), `make
-clock_report` passes, the feed currents pass, and REVIEWVIEWS
+clock_report` passes, the feed currents pass (174.8 mA per net, largest
+16.68 mA on VDD and 18.03 mA on VSS), and `make views check-views` builds
+the hand-off views from the final database and reads them back (pass).
+`make review-runs` passes five runs and fails `workload_one_priority`
+(fault V2), so `make signoff` ends with an error while V2 is open.
+`signoff/pending` keeps one row, that bench run, a project row.
 
 The function checks of run 45's sign-off, on the RTL of this commit:
 
@@ -112,9 +117,9 @@ measured it. "Sign-off run" is run 45's sign-off, which gave SIGNOFF PASS.
 | Coverage, lines and branches | >= 90% | 100%, 100% | sign-off run |
 | Mutants, all and control | >= 85%, >= 70% | 29 of 30, 20 of 20; the survivor is listed below | sign-off run |
 | Fairness at the ports (interface specification, section 3.1) | last copy within 2(k - 1) cycles of the first | 6 cycles worst for k = 4, met | bench `test=fairness`, sign-off run |
-| Review fault runs (design review, sections 2 to 5) | pass | REVIEWROW | `make review-runs` in run 45 |
+| Review fault runs (design review, sections 2 to 5) | pass | `bus_starvation`, `pause_recovery` (991 cells, 2,950 copies), `reset_pfc_paused`, `reset_core_reg_access` and `reset_core_reg_changing_fields` pass; `workload_one_priority` (250 and 499 cells per 1,000 cycles) fails | `make review-runs` in run 45 |
 | Instances, planned about 74,000 synthesized and 93,000 after scan, tree and repair (specification section 11) | at most 96,000 | 75,960 synthesized; 94,401 standard cells in the final database | sign-off run; `make checks` |
-| Outline 2.2:1 at 52% starting utilization | 2.2, 52% | UTILROW starting (band 50 to 54%), 59% design utilization at global route and after the trim | run 45 |
+| Outline 2.2:1 at 52% starting utilization | 2.2, 52% | 53.0% starting (band 50 to 54%, `.ci/run` at 14ec83d), 59% design utilization at global route and after the trim | run 45 |
 | Setup at placement, within 5% of the period | >= -47 ps | +0.67 ps | run 45 |
 | Global route overflow (the detailed route refuses any) | 0 | 0 | run 45 |
 | Setup on global-route parasitics after repair, entry to detailed route | within about 20 ps | -2.41 ps, TNS -0.005 ns, met | run 45 |
@@ -151,11 +156,14 @@ Closed at the commit of this README:
   write registers included: insertion 348.4 ps and skew 71.4 ps at SS on
   sign-off's parasitics, and the two scheduled offsets within 2 ps of
   intent.
-- CIROW
+- The floorplan check passes at 53.0% starting utilization. `.ci/run` on
+  a clean clone of 14ec83d (the flow and RTL of run 45) with an empty home
+  and build folder ended with `ci: 2 passed, 0 failed`.
 - Global routing ends with no overflow; the detailed route, the ECO's
   route and the trim stage's route converge to no violation.
 - The power grid passes sign-off at 1.82% and 1.53%.
-- VIEWSROW
+- Hand-off views of the signed-off database are built and read back
+  (latest clock-to-output 893.4 ps at SS and 507.7 ps at FF).
 
 Open:
 - Design review fault V2: a list steps once in four cycles, so one
