@@ -140,8 +140,12 @@ the cell write registers among the nominal sinks::
 
 The project's checks in the same ``make signoff`` pass (scan shift through
 18 chains, four-state reset, cells, scan order, scan mux), as do the clock
-report and the feed currents (174.8 mA per net, largest 16.68 mA on VDD
-and 18.03 mA on VSS). ``make review-runs`` passes five runs and fails ``workload_one_priority`` (250 and 499 cells per 1,000 cycles, fault V2), as on run 43, and ``pause_recovery`` gives 991 cells and 2,950 copies per 1,000 cycles. The views check passes (latest clock-to-output 893.4 ps at SS and 507.7 ps at FF).
+report and the feed currents (174.8 mA per net, largest 16.68 mA on VDD and
+18.03 mA on VSS). ``make review-runs`` passes five runs and fails
+``workload_one_priority`` (250 and 499 cells per 1,000 cycles, fault V2), as
+on run 43, and ``pause_recovery`` gives 991 cells and 2,950 copies per 1,000
+cycles. The views check passes (latest clock-to-output 893.4 ps at SS and
+507.7 ps at FF).
 
 What this does not settle
 =========================

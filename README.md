@@ -66,7 +66,9 @@ The flow and RTL files of `main` are those of run 45; the commits after
 its sign-off change documents, run records and pictures only. Every figure
 of this README is run 45's unless it names another run. Run 44 took the
 first value of D14 (`LIMIT` at 80) through the trim stage to try the clock
-changes, and is superseded.
+changes, and is superseded. No ECO script or metal-change patch stands
+outside the flow: run 45 is a new layout from synthesis, and the ECO and
+trim stages are stages of every layout.
 
 The project's checks in the same `make signoff` on run 45's database:
 `make checks` passes (scan shift through 18 chains, four-state reset, hold
