@@ -156,21 +156,21 @@ Cell mix       107,677 cells, 24,115 hold buffers of 1,758.06 um2, 13.55 %
                of 12,970 um2 (FAIL, limit 10 %), SLVT 11.03 % of cells
 =============  ===========================================================
 
-The final database of run 43 (runs/r22), which passes sign-off with the
+The final database of run 45 (runs/r23), which passes sign-off with the
 pair step, gave the results below in ``make signoff``. On run 37, the
 release run of 1.0 (runs/r19), the same checks passed with 10,329 flops in
 chains of 636 or 637, hold buffers 6.08 % of area and SLVT 11.00 % of
 cells.
 
 =============  ===========================================================
-Check          Result on the final database of run 43
+Check          Result on the final database of run 45
 =============  ===========================================================
-Scan shift     18 chains, 10,405 flops, none outside a chain, chains 0 to
-               15 of 641 flops, chain 16 of 64, chain 17 of 85, every bit
-               as expected
+Scan shift     18 chains, 10,406 flops, none outside a chain, chains 0 to
+               14 of 641 flops, chain 15 of 642, chain 16 of 64, chain 17
+               of 85, every bit as expected
 Reset          no control output unknown in 400 core cycles
-Cell mix       hold buffers 801.03 um2, 6.40 % of area (limit 10 %), SLVT
-               11.36 % of cells (limit 35 %)
+Cell mix       hold buffers 773.10 um2, 6.24 % of area (limit 10 %), SLVT
+               15.91 % of cells (limit 35 %)
 Scan order     pass
 Scan mux       36 SDFH cells, 90 ICG cells, no failure
 =============  ===========================================================
@@ -311,6 +311,23 @@ Skew                                   78.4 ps       52.4 ps
 ``sram_bank`` offset (2,416 flops)     -1.0 ps       -4.9 ps
 ``desc_write`` offset (184 flops)      +125.9 ps     +71.8 ps
 ``accounting`` offset (1,547 flops)    +120.5 ps     +69.6 ps
+Verdict                                PASS          PASS
+=====================================  ============  ============
+
+On the parasitics that sign-off extracted from the final database of run
+45 (runs/r23), the report passes as well. The group ``sram_bank`` is gone,
+and the nominal sinks now include the macro read clocks and the cell-store
+write registers. The figures are given below.
+
+=====================================  ============  ============
+Figure                                 SS            FF
+=====================================  ============  ============
+Nominal sinks                          8,538         8,538
+Insertion delay, mean and latest       304.4, 348.4  210.2, 248.7
+                                       ps            ps
+Skew                                   71.4 ps       70.9 ps
+``desc_write`` offset (184 flops)      +120.7 ps     +67.0 ps
+``accounting`` offset (1,547 flops)    +118.3 ps     +68.9 ps
 Verdict                                PASS          PASS
 =====================================  ============  ============
 

@@ -18,7 +18,7 @@ Moccasin-MCB Multicast Cell Buffer: Specification and the Moccasin-MCB
 Multicast Cell Buffer: Interface Specification.
 
 The block with the pair step of the read side (Specification, section
-4.3.1) is signed off: its final database, from run 43 (runs/r22), gave
+4.3.1) is signed off: its final database, from run 45 (runs/r23), gave
 SIGNOFF PASS. Every figure below names the run that measured it. The views
 of section 10 are built by ``make views`` from that database. The pair step
 changes no port, pin, clock or register of release 1.0 (run 37), whose
@@ -191,10 +191,10 @@ mode.
 
 The timing models give setup and hold at each input and clock-to-output
 at each output, relative to the clock pin, from extracted parasitics. From
-the final database of run 43 the latest clock-to-output is 877.4 ps at SS
-and 501.6 ps at FF, and the models' ``clk_core`` clock tree path
+the final database of run 45 the latest clock-to-output is 893.4 ps at SS
+and 507.7 ps at FF, and the models' ``clk_core`` clock tree path
 (``min_clock_tree_path`` to ``max_clock_tree_path``, largest table value)
-reads 251.6 to 456.2 ps at SS and 161.9 to 295.3 ps at FF, as ``make
+reads 258.8 to 455.9 ps at SS and 163.6 to 291.6 ps at FF, as ``make
 check-views`` prints them. They carry no OCV
 derate, because the model sets the block's 5 % derates aside, so the level
 above applies its own.
@@ -281,18 +281,19 @@ The chains are given below.
 ==========  ============  ===================================================
 Chains      Clock         Length
 ==========  ============  ===================================================
-0 to 15     ``clk_core``  641 flip-flops
+0 to 14     ``clk_core``  641 flip-flops
+15          ``clk_core``  642 flip-flops
 16          ``clk_pfc``   64 flip-flops
 17          ``clk_reg``   85 flip-flops
 ==========  ============  ===================================================
 
-The lengths are those that ``make checks`` traced on run 43's final
-database, 10,405 scan flip-flops in all, none outside a chain; the scan
+The lengths are those that ``make checks`` traced on run 45's final
+database, 10,406 scan flip-flops in all, none outside a chain; the scan
 shift simulation through all 18 chains passed on the same database
-(Moccasin-MCB Implementation Checks, section 3). Chains 0 to 15 and 17
+(Moccasin-MCB Implementation Checks, section 3). Chains 0 to 14 and 17
 invert: the kit's scan flip-flop has only an inverted output, and these
 chains hold an odd number of them. The
-scan enable tree meets sign-off's slew limit of 0.32 ns at every corner (run 43).
+scan enable tree meets sign-off's slew limit of 0.32 ns at every corner (run 45).
 
 ==========
 9 Power
@@ -317,25 +318,25 @@ Net      Layer  x                                           y
                 230.96, 274.16
 =======  =====  ==========================================  ===============
 
-The sign-off run of run 43 gave 122.75 mW for the block on the bench's
+The sign-off run of run 45 gave 122.39 mW for the block on the bench's
 workload at the typical corner (0.7 V, runs/signoff.csv). The current that
 the feed points carry is given below.
 
 ===============================  ===========================================
 Figure                           Value
 ===============================  ===========================================
-Current of each net              175.4 mA (122.75 mW at 0.7 V, run 43)
-Mean current of one point        12.5 mA (175.4 mA over 14 points, run 43)
-Largest current of one point     16.7 mA on ``VDD`` at (234.16, 106.92), 18.1 mA
-                                 on ``VSS`` at (230.96, 106.92) (run 43)
-Smallest current of one point    9.0 mA on ``VDD``, 8.8 mA on ``VSS``, both at
-                                 x = 147.76 and 144.56, y = 106.92 (run 43)
+Current of each net              174.8 mA (122.39 mW at 0.7 V, run 45)
+Mean current of one point        12.5 mA (174.8 mA over 14 points, run 45)
+Largest current of one point     16.7 mA on ``VDD`` at (234.16, 106.92), 18.0 mA
+                                 on ``VSS`` at (230.96, 106.92) (run 45)
+Smallest current of one point    9.1 mA on ``VDD``, 9.0 mA on ``VSS``, both at
+                                 x = 147.76 and 144.56, y = 106.92 (run 45)
 ===============================  ===========================================
 
 The current of each point is the sum of the branch currents that sign-off's
 drop analysis writes for the branches leaving a 2 µm square of M9 round the
 point (``make feed-currents``, Moccasin-MCB Implementation Checks, section
-16). The 14 points of each net sum to 175.4 mA, the block's power over
+16). The 14 points of each net sum to 174.8 mA, the block's power over
 0.7 V. The mean is 12.5 mA; a level above that feeds fewer or other points
 changes these figures and the drop of section 9.2.
 
@@ -361,10 +362,10 @@ share is not yet agreed. Run 20 dropped 10.1 % on ``VDD`` (70.5 mV) and
 project's own analysis of the grid with via stacks over the macros read
 5.4 % and 5.5 % (runs/r09). The grid of the Specification, section 8.4,
 reads 2.30 % and 2.21 % in the same analysis on run 24's placement (run 31,
-runs/r11). Sign-off's static analysis of run 43's final database, fed at
-the 14 points of each net, gives 1.85 % on ``VDD`` (12.9 mV) and 1.58 % on
-``VSS`` (11.1 mV), so of the 3 % the block's own grid uses 1.85 % and
-1.58 % (run 37: 2.05 % and 1.81 %).
+runs/r11). Sign-off's static analysis of run 45's final database, fed at
+the 14 points of each net, gives 1.82 % on ``VDD`` (12.7 mV) and 1.53 % on
+``VSS`` (10.7 mV), so of the 3 % the block's own grid uses 1.82 % and
+1.53 % (run 37: 2.05 % and 1.81 %).
 
 =========
 10 Views
@@ -411,10 +412,10 @@ of each feed point and the drop rest on it and are estimates too. The kit
 has no layout for the two macros, so the GDS holds them as empty cells with
 their LEF outline, and no DRC or LVS result covers their inside.
 
-The views come from the final database of run 43, which passes
-sign-off (SIGNOFF PASS, runs/r22). Its margins are small: setup +10.60 ps
-at SS and hold +5.45 ps at FF inside the block, and the port registers
-32.9 ps from the mean clock arrival at FF against sign-off's 47.1 ps. Sign-off timed the block alone. Flat timing at the level above, with the
+The views come from the final database of run 45, which passes
+sign-off (SIGNOFF PASS, runs/r23). Its margins are small: setup +3.79 ps
+at SS and hold +6.95 ps at FF inside the block, and the port registers
+38.3 ps from the mean clock arrival at FF against sign-off's 47.1 ps. Sign-off timed the block alone. Flat timing at the level above, with the
 neighbours' wires and cells, can read hold a few picoseconds worse, which
 that margin barely covers, so the level above should time the boundary
 paths flat. One bench run of the

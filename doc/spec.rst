@@ -1058,16 +1058,16 @@ Block                                120.3       171.8         42,043
 One feed point, mean                             12.3
 ===================================  ==========  ============  ==============
 
-Run 43 (runs/r22) carries 122.75 mW, 175.4 mA a net, and its feed points
-supply 9.0 to 16.7 mA of ``VDD`` and 8.8 to 18.1 mA of ``VSS`` each
-(``make feed-currents``), with a drop of 1.85% and 1.58% (run 37, release
+Run 45 (runs/r23) carries 122.39 mW, 174.8 mA a net, and its feed points
+supply 9.1 to 16.7 mA of ``VDD`` and 9.0 to 18.0 mA of ``VSS`` each
+(``make feed-currents``), with a drop of 1.82% and 1.53% (run 37, release
 1.0: 121.81 mW, 2.05% and 1.81%).
 
 The macros draw 69% of the current on 29% of the area, and the four
 descriptor macros, which stand in one column across the middle of the core,
 draw 45 µA/µm², 25 times the mean of the standard cells.
 
-The sign-off run of run 43 gives 122.8 mW at TT on the workload. Its split
+The sign-off run of run 45 gives 122.4 mW at TT on the workload. Its split
 by ``scripts/power_split.py`` is given below. The macros' part rests on
 their typical views and the assumed full-rate power of the limits file
 (9.0 mW a cell-store macro and 3.0 mW a descriptor macro), so it is an
@@ -1077,11 +1077,11 @@ estimate.
 Part                 Internal    Switching   Leakage     Total
                      (mW)        (mW)        (mW)        (mW)
 ===================  ==========  ==========  ==========  ==========
-Macros               82.32       1.22        1.031       84.58
-Clock network        2.01        1.42        0.015       3.45
-Registers            10.39       0.62        0.030       11.04
-Other logic          13.31       10.14       0.242       23.69
-Block                108.03      13.41       1.318       122.75
+Macros               82.32       1.24        1.031       84.59
+Clock network        1.97        1.39        0.013       3.38
+Registers            10.38       0.64        0.029       11.05
+Other logic          13.06       10.02       0.295       23.38
+Block                107.73      13.29       1.367       122.39
 ===================  ==========  ==========  ==========  ==========
 
 8.4.2 Layer resistance
