@@ -203,8 +203,9 @@ reset synchronizer opened                                   and ``pr_valid`` X i
 Missing database                              cell mix      FAIL, exit status 1
 ============================================  ============  ===============================================
 
-The checks have not yet been run on a database after clock tree synthesis or
-routing, where the clock buffers, hold buffers and fill cells first appear.
+These failure runs were made before any database after clock tree synthesis
+or routing existed, where the clock buffers, hold buffers and fill cells
+first appear, and have not been repeated on one.
 
 ===============
 9 Clock Report

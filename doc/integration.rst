@@ -17,12 +17,12 @@ M9 straps. Its function, ports and registers are specified in the
 Moccasin-MCB Multicast Cell Buffer: Specification and the Moccasin-MCB
 Multicast Cell Buffer: Interface Specification.
 
-The block with the pair step of the read side (Specification, section
-4.3.1) is signed off: its final database, from run 45 (runs/r23), gave
+The block is signed off: its final database, from run 45 (runs/r23), gave
 SIGNOFF PASS. Every figure below names the run that measured it. The views
-of section 10 are built by ``make views`` from that database. The pair step
-changes no port, pin, clock or register of release 1.0 (run 37), whose
-figures these notes gave before.
+of section 10 are built by ``make views`` from that database. Since release
+1.0 no port, pin or clock has changed. The reset values of ``LIMIT`` (96)
+and ``HELD_LIMIT`` (416) have, and the ingress must pace each owner as
+section 5 states.
 
 =====================
 2 Outline and Layers

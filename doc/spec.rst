@@ -925,8 +925,8 @@ loads' places are known. The pair step of design review row D13, an RTL
 change after freeze, added 2,020 synthesized cells (217 µm²): with the
 mapper's 6,540 buffers (about 500 µm²) the starting utilization of its
 netlist read 54.2% (run 38), over the band of 50 to 54% that the floorplan
-check holds; without them it reads 53.1% (run 43). The outline stands
-unchanged.
+check holds; without them it reads 53.0% (the floorplan check of the CI run
+at 14ec83d, the flow of run 45). The outline stands unchanged.
 
 ======================  ==================  ===========
 Outline                 Width x height      Area (µm²)
