@@ -316,9 +316,10 @@ Verdict                                PASS          PASS
 =====================================  ============  ============
 
 On the parasitics that sign-off extracted from the final database of run
-45 (runs/r23), the report passes as well. The group ``sram_bank`` is gone,
-and the nominal sinks now include the macro read clocks and the cell-store
-write registers. The figures are given below.
+45 (runs/r23), the report passes as well. The two runs above counted the
+macro read clocks and the cell-store write registers as a group of their
+own (``sram_bank``); in run 45 they are nominal sinks. The figures are given
+below.
 
 =====================================  ============  ============
 Figure                                 SS            FF
