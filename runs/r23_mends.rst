@@ -160,3 +160,17 @@ What this does not settle
   ``rst_core_n`` input into its synchronizer; the route stage repaired it.
 - Run 45 is not a single invocation from an empty folder, unlike run 43; a
   repeat from an empty build folder was not run.
+
+Release
+=======
+
+``signoff run signoff/mcb.toml --release -j 8`` on run 45's database, with
+its own output folder, gave the release verdict below::
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS mcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.3 (tag ``v1.3``) is this state.

@@ -25,8 +25,8 @@ the pairs. `doc/layout_placed.png` is run 40's placement.
 
 ## Status
 
-`main` holds the design of release 1.2 with rows D14 to D16 of the design
-review and the clock target of the specification, section 6.1, counted over
+`main` holds release 1.3: the design of release 1.2 with rows D14 to D16
+of the design review and the clock target of the specification, section 6.1, counted over
 every nominal sink:
 - D14: `LIMIT` resets to 96, so an ingress that obeys every pause beat and
   paces each owner as the interface specification, section 4, now states
@@ -69,6 +69,10 @@ first value of D14 (`LIMIT` at 80) through the trim stage to try the clock
 changes, and is superseded. No ECO script or metal-change patch stands
 outside the flow: run 45 is a new layout from synthesis, and the ECO and
 trim stages are stages of every layout.
+
+`signoff run signoff/mcb.toml --release` on run 45's database gave SIGNOFF
+PASS, 29 checks, and release 1.3 (tag `v1.3`) is this state (section
+Release 1.3).
 
 The project's checks in the same `make signoff` on run 45's database:
 `make checks` passes (scan shift through 18 chains, four-state reset, hold
@@ -210,6 +214,38 @@ Open:
   specification leaves free, since any start gives the same order four
   cycles later (checks, section 13.5).
 - `rdN_priority` has no specified value while `rdN_valid` is low.
+
+## Release 1.3
+
+Tag `v1.3` (annotated) marks release 1.3 of `mcb`, on the commit that adds
+this section. Its figures are run 45's (record runs/r23), those of the
+Status section and the target table above.
+
+What 1.3 contains, beyond release 1.2:
+- the RTL of design review rows D14 to D16: `LIMIT` resets to 96 and
+  `HELD_LIMIT` to 416, and the register port keeps its response register
+  through a core reset until the request falls, with the bench tests
+  `headroom_rate`, `held_store` and `register_response_reset`;
+- the ingress pacing and beat reaction of the interface specification,
+  section 4, and the derivation of the reset values in the specification,
+  section 5.2;
+- the clock target counted over every nominal sink, the macro read clocks
+  and the cell write registers included, and the trim stage's balance of
+  those sinks;
+- the document corrections on register access at a core reset, credit
+  timing, priority order, the first restating beat, release timing and the
+  feed points of the sign-off configuration.
+
+Verdict: SIGNOFF PASS of run 45 (28 checks), and SIGNOFF PASS of `signoff
+run signoff/mcb.toml --release` on the same database (29 checks; not
+applicable: frozen, antenna, rebuilt, levels, faults). The project's checks,
+the clock report, the feed currents and the views check pass, and `make -C
+model traces cycle murphi` passes. `make review-runs` fails
+`workload_one_priority` alone, so `make signoff` ends with status 2.
+`.ci/run` passes on a clean clone of 14ec83d, whose flow and RTL are this
+release's.
+
+Open in 1.3: the items of the open list above, with run 45's figures.
 
 ## Release 1.2
 
