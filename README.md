@@ -26,8 +26,8 @@ the pairs. `doc/layout_placed.png` is run 40's placement.
 ## Status
 
 `main` holds release 1.3: the design of release 1.2 with rows D14 to D16
-of the design review and the clock target of the specification, section 6.1, counted over
-every nominal sink:
+of the design review and the clock target of the specification, section
+6.1, counted over every nominal sink:
 - D14: `LIMIT` resets to 96, so an ingress that obeys every pause beat and
   paces each owner as the interface specification, section 4, now states
   never meets `LIMIT`, and one owner no longer stops the write bus for the
@@ -163,8 +163,9 @@ Closed at the commit of this README:
   sign-off's parasitics, and the two scheduled offsets within 2 ps of
   intent.
 - The floorplan check passes at 53.0% starting utilization. `.ci/run` on
-  a clean clone of 14ec83d (the flow and RTL of run 45) with an empty home
-  and build folder ended with `ci: 2 passed, 0 failed`.
+  clean clones of 14ec83d (the flow and RTL of run 45) and of 3d1a3a2 (tag
+  `v1.3`), each with an empty home and build folder, ended with `ci: 2
+  passed, 0 failed`.
 - Global routing ends with no overflow; the detailed route, the ECO's
   route and the trim stage's route converge to no violation.
 - The power grid passes sign-off at 1.82% and 1.53%.
